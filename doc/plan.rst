@@ -1,0 +1,460 @@
+Cusimanse-SCE specification
+===========================
+
+Cusimanse-SCE blends steered frames from the receive beamformer into a
+stored 256 x 256 compound image. Each output pixel is updated as
+C + k·w·(x − C), where x is the steered frame's sample interpolated
+laterally onto the output grid, w is the weight of the frame's angle and k
+is a motion coefficient taken from the statistic of the pixel's 8 x 8
+region. The block is hardened flat in ASAP7 as one level named ``sce`` (top
+module ``sce``). It is clocked by ``clk_core`` at 678 ps and runs as a
+fixed-latency pipeline of ``LANES`` pixel lanes (eight in the hardened
+block). The ports, the register ring and the order of conflicting requests
+are given in the Cusimanse-SCE interface specification.
+
+Operation
+---------
+
+A steered frame arrives after a frame start as one burst of 8,192 beats:
+256 rows of 32 beats, 8 samples a beat. Beat b of a row carries samples
+8b to 8b+7 of that source row, sample 8b+n in ``si_data[16n+15:16n]``.
+The engine writes the beats into the row buffer. Once a whole source row is
+buffered, its sweep is scheduled. A sweep takes 32 cycles. In each cycle
+(one group g of eight adjacent output pixels, 8g to 8g+7) the aligner hands
+the lanes the two source samples and the fraction for each pixel, the bank
+word that holds those pixels is read, and the lanes produce eight blended
+pixels. The blended pixels go out on ``co_data`` in raster order, one group
+a beat, pixel 8g+n in ``co_data[16n+15:16n]``, and are written back to the
+bank word. Nothing after the row-buffer read stalls, so both latencies in
+section Pipeline are constant. Between rows the pipeline idles while the
+input catches up.
+
+Eight adjacent pixels of a row lie in one region, so one k·w serves every
+lane in a cycle. The k of a region comes from the statistic that the
+previous steered frame left. The new statistic of a region is written back
+after the last of its eight rows.
+
+Arithmetic
+----------
+
+All values are unsigned unless marked signed. Rounding is to nearest with
+ties up, written ``rnd(v / 2^n) = floor((v + 2^(n−1)) / 2^n)`` with an
+arithmetic shift for signed v. The model in ``model/`` is the reference
+for every rule below.
+
+Configuration of angle a (0 to 8): weight w (u0.10, 10 bits), offset
+(signed, 16 bits, in 1/256 sample), slope (signed, 16 bits, in 1/256 sample
+per row), coverage limits lo and hi (8 bits each). The grid origin
+(signed, 16 bits, in 1/256 sample) is common to all angles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Rule
+   * - Row base
+     - base(r) = origin + offset + r·slope, signed, 26 bits, for row r of the frame
+   * - Row shift and fraction
+     - sh(r) = base(r) >> 8 (arithmetic), f(r) = base(r) mod 256 (u0.8). The fraction is the same for every pixel of a row
+   * - Source index
+     - i(c) = c + sh(r) for output column c
+   * - Coverage
+     - pixel c is covered when lo ≤ i(c) and i(c) + 1 ≤ hi. An angle with hi ≤ lo covers nothing
+   * - Interpolation
+     - d = s[i+1] − s[i] (signed, 17 bits); x = s[i] + rnd(f·d / 2^8). x lies between s[i] and s[i+1], so it needs 16 bits
+   * - Coefficient
+     - k = PWL(S), from the statistic S of the pixel's region (rule below), u0.12
+   * - Weight
+     - kw = floor(k·w / 2^10), u0.12
+   * - Blend
+     - e = x − C (signed, 17 bits); C' = sat16(C + rnd(kw·e / 2^12)), clamped to 0 to 65535
+   * - Uncovered pixel
+     - C' = C
+   * - Region sum
+     - D = sum of abs(e) over the covered pixels of the region in the frame (22 bits)
+   * - Statistic
+     - t = floor(D / 64) (16 bits); S' = t when shift = 0, otherwise S' = S + rnd((t − S) / 2^shift). A region with no covered pixel keeps S
+   * - Piecewise-linear table
+     - j = S[15:12], u = S[11:0]. For j < 15, k = K[j] + rnd((K[j+1] − K[j])·u / 2^12); for j = 15, k = K[15]
+
+With kw below 1 the blended value lies between C and x, so the saturation
+cannot trigger in a frame. The clamp is still built, because the
+requirements ask for it.
+
+Sample indexes outside 0 to 255 are never used, because coverage demands
+0 ≤ lo ≤ i and i + 1 ≤ hi ≤ 255.
+
+Regions are numbered by band and column. Band R = r >> 3 holds rows 8R to
+8R+7, and region column g (pixels 8g to 8g+7) is the group of a sweep. The
+region of a pixel is 32·R + g.
+
+Restart frames
+~~~~~~~~~~~~~~
+
+A restart frame reads neither the compound banks nor the difference map.
+It uses C = 0 throughout, so that x − C = x. It writes C' = x for covered
+pixels and C' = 0 for uncovered ones, and writes S' = floor(D / 64) for
+every region of a band whose last row it sweeps, 0 for a region without a
+covered pixel. k and kw are not used.
+
+Restart is in force after a core reset and after a restart request from
+the ring (section Configuration transfer). It stays in force until a frame
+has swept all 256 rows, so a frame that ends early (section Errors) leaves
+it set. A frame that is dropped before its first row also leaves it set.
+
+Pipeline
+--------
+
+Group g of a sweep that starts at cycle T passes stage ``s<n>`` at clock
+edge T + g + n − 1 (n from 1 to 9). Pipeline registers carry their stage in
+their name as ``_s<n>``, counted from the row-buffer read, so that the
+slack table can group them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Stage
+     - Sample path
+     - Compound path
+   * - s0
+     - row-buffer word into the window register
+     -
+   * - s1
+     - select s[i] and s[i+1], difference d
+     -
+   * - s2
+     - f·d partial products
+     - bank read
+   * - s3
+     - final add, round, add s[i], giving x
+     - 16:1 read mux into the C register
+   * - s4
+     - x − C, absolute value, coverage, kw
+     -
+   * - s5
+     - kw·(x − C) partial products
+     -
+   * - s6
+     - final add and round
+     -
+   * - s7
+     - add C, saturate
+     -
+   * - s8
+     - output register at the east edge
+     - write gather, first half
+   * - s9
+     - ``co_data`` at the port
+     - write gather, second half
+   * - s10
+     -
+     - bank write
+
+Row-buffer reads
+~~~~~~~~~~~~~~~~
+
+Let sh(r) = 16·k0 + m with 0 ≤ m ≤ 15. The sweep needs source words k0 to
+k0+16 (word j relative), and reads only those that lie in 0 to 15. Word j
+is read at edge T + 2j − 4 when m ≥ 8 and at T + 2j − 3 when m < 8. The
+window register holds two words, and each read replaces the word two
+before it. A word outside 0 to 15 is not read, and its place in the window
+holds zeros.
+
+Every read of a sweep is issued at this fixed distance from the sweep's
+start, the first two included, so no read waits behind an input gap. The
+sweep is therefore fixed five cycles before T, once its whole row is in
+the row buffer.
+
+Compound reads and writes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank word h of the row (pixels 16h to 16h+15) is read at edge T + 2h + 1,
+lands in the C register at T + 2h + 2, serves groups 2h and 2h+1, and is
+written back at edge T + 2h + 10. Sweep starts are at least 32 cycles and
+always an even number of cycles apart, so every bank read falls on one
+phase of the engine clock and every bank write on the other. At a bank
+boundary the old bank takes the last writes while the new one takes the
+first reads, so two banks are active.
+
+Latencies
+~~~~~~~~~
+
+Both are counted between macro clock edges, and both are constant in
+every frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Latency
+     - Value
+     - Limit
+     - Figure
+   * - Bank read to write-back of the same word
+     - 9 cycles
+     - 10
+     - ``bank_latency_cycles``
+   * - Row-buffer read to the pixel at the port
+     - 12 cycles
+     - 12
+     - ``output_latency_cycles``
+
+The output latency is counted from the read of the earliest word that
+feeds a group to the edge after which the group is on ``co_data``. It is 11
+or 12 cycles for each group (12 for odd groups when m < 8 and for even
+groups when m ≥ 8), and the figure is the largest.
+
+Throughput
+~~~~~~~~~~
+
+Each lane produces one pixel a cycle, so a frame takes 65,536 / LANES
+cycles of sweeps (8,192 at eight lanes) plus fill. With samples offered in
+every cycle, a frame takes at most 8,320 cycles from its frame start to its
+last output beat (the figure ``frame_cycles``, the worst over the
+workload's frames).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 10 52
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Compound banks
+     - fakeram7_256x256
+     - 16
+     - bank b holds rows 16b to 16b+15; address 16·(r mod 16) + h holds pixels 16h to 16h+15 of row r, pixel 16h+n in bits 16n+15:16n
+   * - Row buffer
+     - fakeram7_64x256
+     - 2
+     - eight row slots, four in each SRAM; slot q is in SRAM q mod 2 at addresses 16·(q >> 1) to 16·(q >> 1)+15, word j holding samples 16j to 16j+15
+   * - Difference map
+     - fakeram_256x64
+     - 1
+     - address 8·R + p holds the statistics of regions 32R + 4p to 32R + 4p + 3, region 32R + 4p + n in bits 16n+15:16n
+
+The macros register address and data on the rising edge and give read data
+218 ps later. The RTL registers read data in the cycle after the read, and
+never uses read data in any other cycle.
+
+Row buffer
+~~~~~~~~~~
+
+Two beats fill one word. Source rows take consecutive slots (modulo 8) in
+order of arrival, whatever frame they belong to, so consecutive sweeps
+always read different SRAMs. The writer is at most eight rows ahead of the
+sweeps. A slot is free again once its sweep has issued its last read.
+
+The writer and the sweep's reads can meet on one SRAM. The read has
+priority, and the writer keeps the word in a one-word holding register and
+writes it in the next cycle. A sweep reads an SRAM at most every other
+cycle, so the holding register never overflows and the writer never stops
+the input.
+
+Difference map
+~~~~~~~~~~~~~~
+
+In a normal frame, each sweep reads the eight words of its band, one every
+four cycles, on the read phase of the engine clock. In the last row of a
+band the sweep also writes the eight updated words, on the write phase,
+each after the read of the same word. The read of word p for a band comes
+early enough for kw of group 4p to be in its stage s4 register. The exact
+read and write edges are fixed in the RTL and listed in section Timing
+budgets. A restart frame only writes.
+
+Configuration transfer
+----------------------
+
+The configuration (angle table, angle count, region filter shift, grid
+origin, k table) is written over the register ring into working registers
+on ``clk_ring``. A commit copies the working registers at once into one of
+two staged sets, the one not being transferred, and marks it as the newest
+and valid. A commit also moves the working event bits (restart request,
+clear of the error flags) into the ring's pending events.
+
+At each frame start the core transfers the newest staged set into its
+shadow registers by a four-phase exchange:
+
+1. The core raises the request once the synchronized acknowledge is low.
+2. The ring sees the synchronized request, holds the newest set, moves the
+   pending events into the transfer, and raises the acknowledge.
+3. The core sees the synchronized acknowledge and, once the previous frame
+   has drained, copies the held set, its valid bit and the events into the
+   shadow registers in one cycle. It then lowers the request.
+4. The ring sees the request low, lowers the acknowledge and releases the
+   set.
+
+A set whose valid bit is clear (no commit since a ring reset) is not
+copied, and the core keeps its shadow registers. A restart event sets
+restart, and a clear event clears the error flags. The shadow copy is a
+qualified crossing, enabled from the synchronized acknowledge. A frame
+never runs on mixed configuration, because the copy waits for the previous
+frame to drain.
+
+After a core reset the request is low, and the core waits until the
+synchronized acknowledge has been seen low before it raises a request, so
+that a stale acknowledge from before the reset is never taken as an
+answer. The core also synchronizes the ring's reset pin. A frame start
+that finds the ring domain in reset, or a ring reset during an exchange,
+ends the exchange with no copy, and the frame runs on the current shadow
+registers.
+
+A frame needs a valid shadow set. Without one (no set copied since the
+core reset) the frame is dropped, its burst is discarded through
+``si_last``, an error flag is set and restart stays in force.
+
+Frames and errors
+-----------------
+
+A frame start is a one-cycle pulse on ``frame_start``. It is kept pending
+until the previous burst has ended and the exchange above is complete.
+The frame then opens, and its first beat gives the angle index
+(``si_angle``; later beats' index is ignored). Each beat is checked
+against the expected row (``si_row``) and position. A frame completes with
+its 8,192nd beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Outcome
+   * - Frame start while a frame is open and has received beats
+     - Flag 0. The frame ends. The new frame start stays pending while the old burst's remaining beats are accepted and discarded, through its ``si_last`` beat or up to a beat of row 0 when the discarded burst had passed row 0. That beat is the new frame's first beat
+   * - Frame start while a frame is open and has received no beat, or while another frame start is pending
+     - The frame starts are merged into one, with no flag
+   * - Beat whose ``si_row`` is not the expected row
+     - Flag 1. The frame ends, and the beats up to ``si_last`` are discarded
+   * - ``si_last`` before the 8,192nd beat
+     - Flag 2. The frame ends
+   * - Beat while no frame is open or pending
+     - Flag 3. The beat is accepted and discarded
+   * - 8,192nd beat without ``si_last``
+     - Flag 4. The frame completes
+   * - First beat's angle index not below the angle count (or 9)
+     - Flag 5. The frame is dropped and its burst discarded through ``si_last``
+   * - Frame opens without a valid shadow set
+     - Flag 6. The frame is dropped and its burst discarded through ``si_last``
+
+A frame that ends early sweeps the complete rows that it buffered, as
+final, and drops a partial row. Rows and bands that it did not reach keep
+their compound and their statistics. The flags are sticky, readable over
+the ring, and cleared by a core reset or a transferred clear event.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Source
+   * - ``clk_core``
+     - 678 ps
+     - 10 ns
+     - west edge
+   * - ``clk_ring``
+     - 4 ns, asynchronous to ``clk_core``
+     - 10 ns
+     - south edge
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is
+1 and both clocks run at 100 MHz. Each clock domain has its own scan chains
+(eight on ``clk_core``, one on ``clk_ring``), so no chain crosses a clock.
+
+Each domain has an active-low reset pin (``rst_core_n``, ``rst_ring_n``),
+taken through a two-stage synchronizer on its own clock. A domain is in
+reset from the synchronized assertion to the synchronized release, and its
+flip-flops reset synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. Only control registers are reset. While a domain is in
+reset every clock gate in it is open, and no port of it accepts a transfer:
+``si_ready`` and ``co_valid`` are low in core reset, ``ring_out_valid`` is
+low in ring reset and ring bytes are neither taken nor passed on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_core_n``
+     - 8 cycles of ``clk_core``
+     - Ends any frame and pending frame start, empties the row buffer and the pipeline, clears the error flags and the shadow valid bit, sets restart, lowers the request and waits for the acknowledge to be seen low. The banks and the difference map keep their contents. The ring is not affected
+   * - ``rst_ring_n``
+     - 8 cycles of ``clk_ring``
+     - Drops a packet in progress, clears the staged sets' valid bits, the newest pointer and the pending events, and lowers the acknowledge. Working and staged data keep their values. The core runs on, and a frame start during the ring reset keeps the current shadow registers
+
+The minimum length covers the synchronizer (two cycles), opening the clock
+gates (one cycle), the reset itself and the registered fan-out of the
+synchronized reset.
+
+Clock gating
+~~~~~~~~~~~~
+
+One clock gate behind the root stops the engine between bursts: its clock
+runs while a frame is open or pending, while rows are buffered, while the
+pipeline or an exchange is busy, and in reset. The frame-start detector,
+the exchange with the ring, ``si_ready`` and the reset synchronizers stay on
+the free-running branch. Every bank has its own gate, open only in its
+access cycles. Pipeline register groups get inferred gates on their
+enables. Every gate's test enable is ``scan_en``, and memory enables are
+held off while ``scan_en`` is 1.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.5 wide by 1 tall, with the
+northeast 40% of the width by 50% of the height removed for the colour
+Doppler processor. The L's area is 0.8 of the box. The outline is fixed at
+RTL freeze from the measured cell area at 62% utilization over the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - South row, y 0 to 84 um
+     - ten banks in five facing pairs across the full width, flipped so that their read-data pins face the spine
+   * - North row, top 84 um of the upper leg
+     - six banks in three facing pairs
+   * - Spine, between the rows
+     - row buffers at the west edge, aligner, lanes, C register and write gather near the banks' centroid, motion statistics and difference map to the east, ring logic over the south pin gap
+   * - East end of the lower leg
+     - output registers at the ``co_*`` pins
+
+Samples in, frame start and ``clk_core`` are on the west edge, compound
+out on the east edge of the lower leg, and the ring, ``clk_ring`` and scan
+ports on the south edge. The notch edges carry no pins. Signals use M1 to
+M7, and M8 and M9 carry the power grid.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path (SS, 678 ps)
+     - Budget
+   * - Bank read
+     - 678 − 20 uncertainty − 240 SRAM (218 + 10%) − 25 setup + 50 bank clock lead = 443 ps for 270 um and the mux
+   * - Bank write and address
+     - 678 − 20 − 55 SRAM setup − 50 lead − 80 clock-to-output = 470 ps for 320 um and 16 loads
+   * - Sample input
+     - 678 − 270 − 20 − 25 = 363 ps to a register at the west edge
+   * - Compound output
+     - 678 − 340 − 20 − 50 = 268 ps from a register at the east edge
+
+The bank clocks lead the register clock by about 50 ps, which gives the
+read path what the SRAMs' input hold takes.
