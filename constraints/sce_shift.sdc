@@ -1,0 +1,76 @@
+# Cusimanse-SCE scan shift mode
+
+# Clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan enable held on while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The memories have a typical view only, so they take 10% in place of 5%.
+foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram_256x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set ring_edge [at_mean_arrival clk_ring]
+
+# clk_core: scan chains and functional ports
+set core_inputs [get_ports {scan_en scan_core_in[*] si_valid si_data[*] si_row[*] si_last si_angle[*] frame_start}]
+set core_outputs [get_ports {scan_core_out[*] si_ready co_valid co_data[*]}]
+set_input_delay {*}$core_edge -max 2000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 2000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# clk_ring: scan chain and register ring
+set ring_inputs [get_ports {scan_ring_in ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {scan_ring_out ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_edge -max 2000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 2000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# clk_ring: scan enable, which reaches both domains
+set_input_delay {*}$ring_edge -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
+
+# Resets
+# Each reset pin is asynchronous and feeds only the first stage of the two-flop
+# synchronizer of its own clock, so the wire is bounded to one core period.
+set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# Hold has no meaning for an asynchronous pin
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# Tie each reset pin to its own clock, so that the timer counts the first
+# synchronizer stage as constrained. The bound above still sets its time.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+
+# Crossings
+# The clocks stay asynchronous in shift, and no chain crosses between them.
+# Paths from the ring domain end in a synchronizer or in the shadow registers,
+# so they keep the functional bound of one core period.
+set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Request and error flags into the ring domain end in synchronizers
+set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

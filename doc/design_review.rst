@@ -1,0 +1,74 @@
+Cusimanse-SCE design review
+===========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix now in the specification and the bench run or
+flow run that covers it. Findings R1 to R6 come from the first review of
+the plan, R7 to R10 from a second reading of it, and R11 from working the
+row-buffer schedule through while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A restart frame that leaves columns uncovered wrote back a C register that was never loaded, so unknown values reached the banks, ``co_data`` and the next frame's statistics. A core reset in mid-burst left earlier rows the same way.
+     - high
+     - A restart frame uses C = 0, writes x for covered pixels and 0 for uncovered ones, and S' = floor(D/64). Restart stays in force until a frame has swept all 256 rows.
+     - bench runs ``restart`` and ``coverage``, four-state reset simulation
+   * - R2
+     - The engine clock gate closed between bursts, so a synchronous reset never reached the registers behind it, and ``si_ready`` took beats just after the reset pin fell.
+     - high
+     - Every clock gate is open while its domain is in reset, the domain is in reset from the synchronized assertion, ``si_ready`` is low in reset, and the minimum reset length covers the synchronizer, the gates and the reset fan-out.
+     - bench runs ``reset_core``, ``reset_ring``, ``reset_both``, four-state reset simulation
+   * - R3
+     - Words for the next sweep were read early, so an input gap before that sweep stretched the output latency past 12 cycles and made it vary.
+     - high
+     - Every read of a sweep is issued at a fixed distance from the sweep's start, and the sweep is fixed five cycles ahead.
+     - bench run ``stalls``, latency bench on RTL and on the routed netlist
+   * - R4
+     - A commit made while the staged set was held for an exchange was deferred, and a later ring write overtook it, so a frame ran on a configuration that no commit produced.
+     - high
+     - A commit copies the working registers at once into the staged set that is not held. The newest set goes out at the next frame start.
+     - bench run ``ring`` (a commit in every ring cycle of an exchange)
+   * - R5
+     - A burst cut short and followed by a frame start deadlocked, or split every later burst across two frames.
+     - medium
+     - The row is checked on every beat, and the errors in section Frames and errors of the specification end the frame, sweep its complete rows and set a sticky flag.
+     - bench run ``errors``
+   * - R6
+     - One stage for each product did not fit 678 ps at SS within the SLVT share, and the bank stages were 200 ps looser than the lane stages.
+     - medium
+     - Each product is split over two stages and the stages are balanced for about 150 ps of worst slack at SS.
+     - per-stage slack table from placement and from the routed database
+   * - R7
+     - A frame start in mid-burst ended frame N and opened N+1, whose first beats were the rest of N's burst. N+1 saw a row out of order, and every later frame could be lost the same way.
+     - high
+     - The new frame start waits while the old burst is discarded through its ``si_last``, or up to a beat of row 0 once the old burst had passed row 0.
+     - bench run ``errors`` (end kinds ``tail`` and ``cut``)
+   * - R8
+     - After power-up a frame could run on shadow registers that were never loaded, or on a staged set that no commit wrote, and clear restart with it.
+     - high
+     - The shadow and staged sets carry a valid bit, reset in each domain and set by a commit. A frame without a valid shadow set is dropped and flagged, and restart stays in force.
+     - bench run ``errors`` (flag 6), four-state reset simulation
+   * - R9
+     - With the planned fixed read schedule, a group whose source words start below the middle of a word reached the port 13 cycles after its first word read, and the bank read-to-write distance was 8, an even number that collides with the alternation.
+     - high
+     - Reads are issued one cycle later when the row's offset within a word is below 8, which gives 11 or 12 cycles, and one more write-gather register gives a bank distance of 9.
+     - latency bench (``output_latency_cycles``, ``bank_latency_cycles``)
+   * - R10
+     - A short core reset lowered the request while the ring still held the acknowledge, and a frame start just after the reset took the stale acknowledge as the answer and copied an old set.
+     - high
+     - After a core reset the core waits until the synchronized acknowledge has been seen low before it raises a request.
+     - bench run ``reset_core`` (reset started in each cycle of an exchange)
+   * - R11
+     - With rows 2j and 2j+1 in SRAM (j mod 2), the last word read of one sweep and the first word read of the next fell in the same cycle on the same SRAM when the first row reached word 15 and the second started inside the row.
+     - medium
+     - Rows take consecutive slots and slot q lives in SRAM q mod 2, so consecutive sweeps always read different SRAMs. The writer shares the reader's SRAM through its holding register.
+     - bench runs ``workload`` and ``stalls`` (offsets of both signs and every word position)
