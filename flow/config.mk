@@ -1,0 +1,79 @@
+# Cusimanse-SCE layout settings
+
+export PLATFORM    = asap7
+export DESIGN_NAME = sce
+export DESIGN_NICKNAME = sce
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST ?= $(PROJECT_DIR)/build/sce/synth/sce.v
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sce_func.sdc
+
+# Libraries and corners
+export ASAP7_USE_VT ?= RVT LVT SLVT
+MEMORY_NAMES = fakeram7_256x256 fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline
+# The block is an L: a 1.5:1 box with its northeast 40% of width by 50% of
+# height removed, so the L holds 0.8 of the box. The box follows from the
+# measured cell area, the macro area and the target utilization over the L.
+# Edges are snapped to 0.54 um, a whole number of sites and rows, except the
+# notch's lower edge, which lies half a row above a rail. A rail on that edge
+# would be dropped by the grid and leave the taps under it unconnected.
+export SCE_CELL_AREA_UM2  ?= 10100
+export SCE_MACRO_AREA_UM2 = 48502
+export SCE_UTILIZATION    ?= 62
+SCE_OUTLINE := $(shell awk -v cells=$(SCE_CELL_AREA_UM2) -v macros=$(SCE_MACRO_AREA_UM2) -v util=$(SCE_UTILIZATION) 'BEGIN { \
+  snap = 0.54; row = 0.27; \
+  box = (cells + macros) / (util / 100) / 0.8; \
+  height = sqrt(box / 1.5); \
+  h = int(height / snap + 0.5) * snap; \
+  w = int(1.5 * height / snap + 0.5) * snap; \
+  nx = int(0.6 * w / snap + 0.5) * snap; \
+  ny = (int(0.5 * h / row) + 0.5) * row; \
+  printf "%.2f %.2f %.2f %.3f", w, h, nx, ny }')
+export SCE_DIE_WIDTH  = $(word 1,$(SCE_OUTLINE))
+export SCE_DIE_HEIGHT = $(word 2,$(SCE_OUTLINE))
+export SCE_NOTCH_X    = $(word 3,$(SCE_OUTLINE))
+export SCE_NOTCH_Y    = $(word 4,$(SCE_OUTLINE))
+export DIE_AREA = 0 0 $(SCE_DIE_WIDTH) 0 $(SCE_DIE_WIDTH) $(SCE_NOTCH_Y) \
+  $(SCE_NOTCH_X) $(SCE_NOTCH_Y) $(SCE_NOTCH_X) $(SCE_DIE_HEIGHT) 0 $(SCE_DIE_HEIGHT)
+export CORE_AREA = $(DIE_AREA)
+
+# Floorplan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export SCE_PAIR_CHANNEL = 12.0
+export MACRO_PLACE_HALO = 2 2
+
+# Taps and keep-outs
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export SCE_MIN_ROW_WIDTH = 14.0
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCE_CORE_CHAINS = 8
+
