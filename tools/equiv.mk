@@ -1,0 +1,57 @@
+# Equivalence of sce against its RTL
+
+EQUIV_TOP ?= sce
+EQUIV_DESIGN ?= design.json
+EQUIV_DIR ?= build/sce/equiv
+EQUIV_NETLIST ?= build/sce/synth/sce.v
+EQUIV_HINTS ?= build/sce/synth/hints
+EQUIV_THREADS ?= 8
+EQUIV_BUDGET ?= 3600
+EQUIV_GOLDEN_X ?= free
+EQUIV_SCAN_OUTPUTS := scan_core_out scan_ring_out
+
+# Same libraries as synthesis, which the reference needs for the clock gates and macros
+EQUIV_LIBS = $(SYNTH_LIBS)
+
+EQUIV_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_DESIGN))
+EQUIV_SETTINGS = $(EQUIV_TOP) $(EQUIV_THREADS) $(EQUIV_BUDGET) $(EQUIV_GOLDEN_X) $(shell gatesyn --version) $(shell eqcheck --version)
+
+.PHONY: equiv always-hash
+always-hash:
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: always-hash $(EQUIV_NETLIST)
+	@python3 scripts/hash_inputs.py $@ --text "$(EQUIV_SETTINGS)" \
+	    $(EQUIV_DESIGN) $(EQUIV_RTL) $(EQUIV_NETLIST) $(EQUIV_HINTS) \
+	    tools/equiv/sce.yaml.in tools/equiv/remove_ports.py $(EQUIV_LIBS)
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with every input one level down in in/.
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256 $(EQUIV_NETLIST)
+	@rm -f $@
+	@real=$$(realpath $(EQUIV_DIR)) && rm -rf $$real/in && mkdir -p $$real/in && \
+	echo "equiv: reference from $(EQUIV_DESIGN)" && \
+	gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+	    --findings $$real/in/findings.txt -o $$real/in/ref.v $(EQUIV_RTL) > $$real/ref.log 2>&1 || \
+	    { cat $$real/ref.log; echo "equiv: reference failed"; exit 1; }
+	@real=$$(realpath $(EQUIV_DIR)) && \
+	echo "equiv: findings other than names" && \
+	{ grep -v -E '^(#|wire|memory|module|file|box) ' $$real/in/findings.txt || echo "  none"; }
+
+# The scan outputs are tied low until the chains are stitched, so they leave both designs
+	@real=$$(realpath $(EQUIV_DIR)) && \
+	python3 tools/equiv/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_TOP) $$real/in/$(EQUIV_TOP).v $(EQUIV_SCAN_OUTPUTS) && \
+	cp -r $(EQUIV_HINTS) $$real/in/hints && \
+	liberty=$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//') && \
+	sed -e "s|@TOP@|$(EQUIV_TOP)|g" -e "s|@LIBERTY@|$$liberty|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	    tools/equiv/sce.yaml.in > $$real/job.yaml
+
+# Only exit 0 passes, because a real fault can also end as 2, no answer
+	@real=$$(realpath $(EQUIV_DIR)) && echo "equiv: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)/eqcheck.out" && \
+	cd $$real && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; \
+	grep -E 'Verdict|diagnosis' $$real/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] //'; \
+	if [ $$status -ne 0 ]; then echo "equiv: failed with exit $$status"; exit 1; fi; \
+	echo "equiv: passed" && touch $$real/pass
