@@ -1,0 +1,292 @@
+// Compound banks and sequencing
+
+module sce_compound #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic                   issue_valid,
+  input  logic [4:0]             issue_group,
+  input  logic [7:0]             issue_row,
+  input  logic                   issue_restart,
+  input  logic [LANES-1:0][15:0] blend_s7,
+  output logic [8:0]             stage_valid,
+  output logic [4:0]             group_s5,
+  output logic [4:0]             group_s8,
+  output logic [2:0]             band_row_s5,
+  output logic [7:0]             row_s8,
+  output logic                   restart_s3,
+  output logic                   restart_s7,
+  output logic [LANES-1:0][15:0] compound_s3,
+  output logic                   busy
+);
+
+  localparam int PixelsPerWord = 16;
+
+  // Carry the group control
+  logic       valid_s0;
+  logic       valid_s1;
+  logic       valid_s2;
+  logic       valid_s3;
+  logic       valid_s4;
+  logic       valid_s5;
+  logic       valid_s6;
+  logic       valid_s7;
+  logic       valid_s8;
+  logic       valid_s9;
+  logic       valid_s10;
+  logic [4:0] group_s0;
+  logic [4:0] group_s1;
+  logic [4:0] group_s2;
+  logic [4:0] group_s3;
+  logic [4:0] group_s4;
+  logic [4:0] group_s6;
+  logic [4:0] group_s7;
+  logic [7:0] row_s0;
+  logic [7:0] row_s1;
+  logic [7:0] row_s2;
+  logic [7:0] row_s3;
+  logic [7:0] row_s4;
+  logic [7:0] row_s5;
+  logic [7:0] row_s6;
+  logic [7:0] row_s7;
+  logic       restart_s0;
+  logic       restart_s1;
+  logic       restart_s2;
+  logic       restart_s4;
+  logic       restart_s5;
+  logic       restart_s6;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_s0  <= 1'b0;
+      valid_s1  <= 1'b0;
+      valid_s2  <= 1'b0;
+      valid_s3  <= 1'b0;
+      valid_s4  <= 1'b0;
+      valid_s5  <= 1'b0;
+      valid_s6  <= 1'b0;
+      valid_s7  <= 1'b0;
+      valid_s8  <= 1'b0;
+      valid_s9  <= 1'b0;
+      valid_s10 <= 1'b0;
+    end else begin
+      valid_s0  <= issue_valid;
+      valid_s1  <= valid_s0;
+      valid_s2  <= valid_s1;
+      valid_s3  <= valid_s2;
+      valid_s4  <= valid_s3;
+      valid_s5  <= valid_s4;
+      valid_s6  <= valid_s5;
+      valid_s7  <= valid_s6;
+      valid_s8  <= valid_s7;
+      valid_s9  <= valid_s8;
+      valid_s10 <= valid_s9;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_s0   <= '0;
+      group_s1   <= '0;
+      group_s2   <= '0;
+      group_s3   <= '0;
+      group_s4   <= '0;
+      group_s5   <= '0;
+      group_s6   <= '0;
+      group_s7   <= '0;
+      group_s8   <= '0;
+      row_s0     <= '0;
+      row_s1     <= '0;
+      row_s2     <= '0;
+      row_s3     <= '0;
+      row_s4     <= '0;
+      row_s5     <= '0;
+      row_s6     <= '0;
+      row_s7     <= '0;
+      row_s8     <= '0;
+      restart_s0 <= 1'b0;
+      restart_s1 <= 1'b0;
+      restart_s2 <= 1'b0;
+      restart_s3 <= 1'b0;
+      restart_s4 <= 1'b0;
+      restart_s5 <= 1'b0;
+      restart_s6 <= 1'b0;
+      restart_s7 <= 1'b0;
+    end else begin
+      if (issue_valid) begin
+        group_s0   <= issue_group;
+        row_s0     <= issue_row;
+        restart_s0 <= issue_restart;
+      end
+      if (valid_s0) begin
+        group_s1   <= group_s0;
+        row_s1     <= row_s0;
+        restart_s1 <= restart_s0;
+      end
+      if (valid_s1) begin
+        group_s2   <= group_s1;
+        row_s2     <= row_s1;
+        restart_s2 <= restart_s1;
+      end
+      if (valid_s2) begin
+        group_s3   <= group_s2;
+        row_s3     <= row_s2;
+        restart_s3 <= restart_s2;
+      end
+      if (valid_s3) begin
+        group_s4   <= group_s3;
+        row_s4     <= row_s3;
+        restart_s4 <= restart_s3;
+      end
+      if (valid_s4) begin
+        group_s5   <= group_s4;
+        row_s5     <= row_s4;
+        restart_s5 <= restart_s4;
+      end
+      if (valid_s5) begin
+        group_s6   <= group_s5;
+        row_s6     <= row_s5;
+        restart_s6 <= restart_s5;
+      end
+      if (valid_s6) begin
+        group_s7   <= group_s6;
+        row_s7     <= row_s6;
+        restart_s7 <= restart_s6;
+      end
+      if (valid_s7) begin
+        group_s8   <= group_s7;
+        row_s8     <= row_s7;
+      end
+    end
+  end
+
+  assign stage_valid = {valid_s8, valid_s7, valid_s6, valid_s5, valid_s4,
+                        valid_s3, valid_s2, valid_s1, valid_s0};
+  assign band_row_s5 = row_s5[2:0];
+
+  // Write gather, first and second half
+  logic [LANES-1:0][15:0] write_low_s8;
+  logic [LANES-1:0][15:0] write_high_s9;
+
+  always_ff @(posedge clk) begin
+    if (valid_s7 && !group_s7[0]) begin
+      write_low_s8 <= blend_s7;
+    end
+    if (valid_s7 && group_s7[0]) begin
+      write_high_s9 <= blend_s7;
+    end
+  end
+
+  // Bank access registers
+  // Reads are loaded on the s1 edge of even groups and writes on the s9 edge
+  // of odd groups. Sweep starts are an even number of cycles apart, so the two
+  // never fall on the same edge and one set of broadcast registers serves both.
+  logic        read_request;
+  logic        write_request;
+  logic [15:0] bank_enable_s10;
+  logic        bank_write_s10;
+  logic [7:0]  bank_address_s10;
+  logic [255:0] bank_write_data_s10;
+
+  assign read_request  = valid_s0 && !group_s0[0] && !restart_s0;
+  assign write_request = valid_s8 && group_s8[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_enable_s10 <= '0;
+      bank_write_s10  <= 1'b0;
+    end else if (write_request) begin
+      bank_enable_s10 <= 16'(1) << row_s8[7:4];
+      bank_write_s10  <= 1'b1;
+    end else if (read_request) begin
+      bank_enable_s10 <= 16'(1) << row_s0[7:4];
+      bank_write_s10  <= 1'b0;
+    end else begin
+      bank_enable_s10 <= '0;
+      bank_write_s10  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_request) begin
+      bank_address_s10    <= {row_s8[3:0], group_s8[4:1]};
+      bank_write_data_s10 <= {write_high_s9, write_low_s8};
+    end else if (read_request) begin
+      bank_address_s10    <= {row_s0[3:0], group_s0[4:1]};
+    end
+  end
+
+  // Place the banks
+  logic [15:0][255:0] bank_read_data;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    sce_sram_bank u_bank (
+      .clk        (clk),
+      .reset      (reset),
+      .scan_en    (scan_en),
+      .enable     (bank_enable_s10[bank]),
+      .write      (bank_write_s10),
+      .address    (bank_address_s10),
+      .write_data (bank_write_data_s10),
+      .read_data  (bank_read_data[bank])
+    );
+  end
+
+  // Delay the bank select to the read data
+  logic [15:0] read_select_s2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_select_s2 <= '0;
+    end else begin
+      read_select_s2 <= bank_write_s10 ? 16'd0 : bank_enable_s10;
+    end
+  end
+
+  // Read mux, first stage per bank pair
+  logic [7:0][255:0] pair_read_data;
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_pair
+    assign pair_read_data[pair] = (bank_read_data[2*pair]   & {256{read_select_s2[2*pair]}})
+                                | (bank_read_data[2*pair+1] & {256{read_select_s2[2*pair+1]}});
+  end
+
+  // Read mux along the spine
+  logic [255:0] spine_read_data;
+
+  always_comb begin
+    spine_read_data = '0;
+    for (int pair = 0; pair < 8; pair++) begin
+      spine_read_data = spine_read_data | pair_read_data[pair];
+    end
+  end
+
+  // Load the C register, stage s3
+  logic [PixelsPerWord-1:0][15:0] compound_word_s3;
+
+  always_ff @(posedge clk) begin
+    if (read_select_s2 != 16'd0) begin
+      compound_word_s3 <= spine_read_data;
+    end
+  end
+
+  // Pick each lane's pixel from the half of the group
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pixel
+    assign compound_s3[lane] = compound_word_s3[group_s3[0] ? lane + LANES : lane];
+  end
+
+  assign busy = valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | valid_s5
+              | valid_s6 | valid_s7 | valid_s8 | valid_s9 | valid_s10;
+
+  // Bank port checks
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(write_request && read_request))
+        else $error("bank read and write requested on one edge");
+      assert ((bank_enable_s10 & (bank_enable_s10 - 16'd1)) == 16'd0);
+    end
+  end
+
+endmodule

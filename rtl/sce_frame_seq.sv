@@ -1,0 +1,191 @@
+// Frame sequencer
+
+module sce_frame_seq (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              frame_start,
+  input  logic              rst_ring_n,
+  output logic              request,
+  input  logic              acknowledge,
+  input  logic [8:0][9:0]   held_weight,
+  input  logic [8:0][15:0]  held_offset,
+  input  logic [8:0][15:0]  held_slope,
+  input  logic [8:0][7:0]   held_low,
+  input  logic [8:0][7:0]   held_high,
+  input  logic [3:0]        held_angle_count,
+  input  logic [2:0]        held_filter_shift,
+  input  logic [15:0]       held_origin,
+  input  logic [15:0][11:0] held_k_table,
+  input  logic              held_valid,
+  input  logic [1:0]        held_events,
+  input  logic              receiver_idle,
+  input  logic              receiver_open,
+  input  logic              receiver_has_beats,
+  input  logic              rowbuf_busy,
+  input  logic              rowbuf_active,
+  input  logic              pipeline_busy,
+  input  logic              first_beat,
+  input  logic [3:0]        first_angle,
+  input  logic [5:1]        error_event,
+  input  logic              final_row_launch,
+  output logic              engine_running,
+  output logic              start_pending,
+  output logic              frame_open,
+  output logic              frame_drop,
+  output logic              frame_abort,
+  output logic              restart,
+  output logic [6:0]        error_flags,
+  output logic [3:0]        angle_count,
+  output logic [2:0]        filter_shift,
+  output logic [15:0]       origin,
+  output logic [15:0][11:0] k_table,
+  output logic [9:0]        angle_weight,
+  output logic [15:0]       angle_offset,
+  output logic [15:0]       angle_slope,
+  output logic [7:0]        angle_low,
+  output logic [7:0]        angle_high
+);
+
+  // Register the frame start
+  logic frame_start_in;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_start_in <= 1'b0;
+    end else begin
+      frame_start_in <= frame_start;
+    end
+  end
+
+  // Crossing synchronizers
+  logic acknowledge_sync;
+  logic ring_reset_sync;
+  logic ring_in_reset;
+
+  sce_sync u_acknowledge_sync (
+    .clk      (clk),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  sce_sync u_ring_reset_sync (
+    .clk      (clk),
+    .data_in  (rst_ring_n),
+    .data_out (ring_reset_sync)
+  );
+
+  assign ring_in_reset = !ring_reset_sync;
+
+  // Engine clock enable
+  logic engine_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_enable <= 1'b1;
+    end else begin
+      engine_enable <= frame_start_in || start_pending || rowbuf_active || pipeline_busy;
+    end
+  end
+
+  assign engine_running = engine_enable || reset;
+
+  // Exchange and frame opening
+  logic ready;
+  logic copy;
+  logic raise;
+  logic skip;
+  logic exchange_skip;
+  logic acknowledge_seen_low;
+  logic shadow_valid;
+
+  assign ready       = start_pending && receiver_idle && !rowbuf_busy && !pipeline_busy && engine_running;
+  assign copy        = request && acknowledge_sync && !ring_in_reset && ready;
+  assign frame_open  = ready && (copy || exchange_skip);
+  assign frame_drop  = frame_open && !(shadow_valid || (copy && held_valid));
+  assign raise       = start_pending && !request && !exchange_skip && acknowledge_seen_low
+                    && !acknowledge_sync && !ring_in_reset;
+  assign skip        = start_pending && !exchange_skip && ring_in_reset;
+  assign frame_abort = frame_start_in && receiver_open && receiver_has_beats && engine_running;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_pending        <= 1'b0;
+      request              <= 1'b0;
+      exchange_skip        <= 1'b0;
+      acknowledge_seen_low <= 1'b0;
+    end else begin
+      if (!acknowledge_sync) begin
+        acknowledge_seen_low <= 1'b1;
+      end
+      if (frame_open) begin
+        start_pending <= 1'b0;
+        request       <= 1'b0;
+        exchange_skip <= 1'b0;
+      end else begin
+        if (frame_start_in && !(receiver_open && !receiver_has_beats)) begin
+          start_pending <= 1'b1;
+        end
+        if (skip) begin
+          request       <= 1'b0;
+          exchange_skip <= 1'b1;
+        end else if (raise) begin
+          request <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Shadow registers
+  logic [8:0][9:0]  shadow_weight;
+  logic [8:0][15:0] shadow_offset;
+  logic [8:0][15:0] shadow_slope;
+  logic [8:0][7:0]  shadow_low;
+  logic [8:0][7:0]  shadow_high;
+
+  // Copy only in the cycle enabled by the synchronized acknowledge
+  always_ff @(posedge clk) begin
+    if (copy && held_valid) begin
+      shadow_weight <= held_weight;
+      shadow_offset <= held_offset;
+      shadow_slope  <= held_slope;
+      shadow_low    <= held_low;
+      shadow_high   <= held_high;
+      angle_count   <= held_angle_count;
+      filter_shift  <= held_filter_shift;
+      origin        <= held_origin;
+      k_table       <= held_k_table;
+    end
+  end
+
+  // Track restart, shadow valid and error flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shadow_valid <= 1'b0;
+      restart      <= 1'b1;
+      error_flags  <= '0;
+    end else begin
+      if (copy && held_valid) begin
+        shadow_valid <= 1'b1;
+      end
+      if (copy && held_events[0]) begin
+        restart <= 1'b1;
+      end else if (final_row_launch) begin
+        restart <= 1'b0;
+      end
+      error_flags <= ((copy && held_events[1]) ? 7'd0 : error_flags)
+                   | {frame_drop, error_event, frame_abort};
+    end
+  end
+
+  // Take the frame angle on its first beat
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      angle_weight <= shadow_weight[first_angle];
+      angle_offset <= shadow_offset[first_angle];
+      angle_slope  <= shadow_slope[first_angle];
+      angle_low    <= shadow_low[first_angle];
+      angle_high   <= shadow_high[first_angle];
+    end
+  end
+
+endmodule
