@@ -220,7 +220,7 @@ little-endian. Unused bits read as 0.
      - grid origin, signed, 1/256 sample
    * - 0x4C
      - rw
-     - events: bit 0 restart request, bit 1 clear error flags. Taken by the next commit, which clears them
+     - events: bit 0 restart request, bit 1 clear error flags. Taken by the next commit, which clears them. A ring reset clears them too
    * - 0x50 + 2e
      - rw
      - k table entry K[e] (e from 0 to 15), bits 7:0 (u0.12)

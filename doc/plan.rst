@@ -100,8 +100,9 @@ covered pixel. k and kw are not used.
 
 Restart is in force after a core reset and after a restart request from
 the ring (section Configuration transfer). It stays in force until a frame
-has swept all 256 rows, so a frame that ends early (section Errors) leaves
-it set. A frame that is dropped before its first row also leaves it set.
+has swept all 256 rows (restart is cleared as the sweep of row 255
+starts), so a frame that ends early (section Errors) leaves it set. A
+frame that is dropped before its first row also leaves it set.
 
 Pipeline
 --------
@@ -157,15 +158,17 @@ Row-buffer reads
 
 Let sh(r) = 16·k0 + m with 0 ≤ m ≤ 15. The sweep needs source words k0 to
 k0+16 (word j relative), and reads only those that lie in 0 to 15. Word j
-is read at edge T + 2j − 4 when m ≥ 8 and at T + 2j − 3 when m < 8. The
-window register holds two words, and each read replaces the word two
-before it. A word outside 0 to 15 is not read, and its place in the window
-holds zeros.
+is read at edge T + 2j − 4 when m ≥ 8 and at T + 2j − 3 when m < 8. Each
+row SRAM has its own two-word window register, and each read replaces the
+word two before it in the window of its SRAM. A word outside 0 to 15 is not
+read, and its place in the window holds zeros. One window would not do,
+because the first read of a sweep that starts 32 cycles after the previous
+one falls before that sweep's last group has left the window.
 
 Every read of a sweep is issued at this fixed distance from the sweep's
 start, the first two included, so no read waits behind an input gap. The
-sweep is therefore fixed five cycles before T, once its whole row is in
-the row buffer.
+sweep is therefore fixed six cycles before T, once its whole row is in
+the row buffer, so that the first read address can be registered.
 
 Compound reads and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,10 +266,9 @@ Difference map
 In a normal frame, each sweep reads the eight words of its band, one every
 four cycles, on the read phase of the engine clock. In the last row of a
 band the sweep also writes the eight updated words, on the write phase,
-each after the read of the same word. The read of word p for a band comes
-early enough for kw of group 4p to be in its stage s4 register. The exact
-read and write edges are fixed in the RTL and listed in section Timing
-budgets. A restart frame only writes.
+each after the read of the same word. Word p is read at edge T + 4p − 3,
+early enough for kw of group 4p to be in its stage s4 register, and
+written at edge T + 4p + 12. A restart frame only writes.
 
 Configuration transfer
 ----------------------
@@ -342,6 +344,11 @@ its 8,192nd beat.
    * - Frame opens without a valid shadow set
      - Flag 6. The frame is dropped and its burst discarded through ``si_last``
 
+While a frame start is pending, whatever the reason, a beat of row 0 that
+follows beats of another row is taken as the new frame's first beat. Where
+one beat breaks two rules, the first beat's angle check comes first, and a
+beat of the wrong row that also carries ``si_last`` raises flag 1 alone.
+
 A frame that ends early sweeps the complete rows that it buffered, as
 final, and drops a partial row. Rows and bands that it did not reach keep
 their compound and their statistics. The flags are sticky, readable over
@@ -392,7 +399,7 @@ low in ring reset and ring bytes are neither taken nor passed on.
      - Ends any frame and pending frame start, empties the row buffer and the pipeline, clears the error flags and the shadow valid bit, sets restart, lowers the request and waits for the acknowledge to be seen low. The banks and the difference map keep their contents. The ring is not affected
    * - ``rst_ring_n``
      - 8 cycles of ``clk_ring``
-     - Drops a packet in progress, clears the staged sets' valid bits, the newest pointer and the pending events, and lowers the acknowledge. Working and staged data keep their values. The core runs on, and a frame start during the ring reset keeps the current shadow registers
+     - Drops a packet in progress, clears the staged sets' valid bits, the newest pointer, the working event bits and the pending events, and lowers the acknowledge. Working and staged data keep their values. The core runs on, and a frame start during the ring reset keeps the current shadow registers
 
 The minimum length covers the synchronizer (two cycles), opening the clock
 gates (one cycle), the reset itself and the registered fan-out of the
