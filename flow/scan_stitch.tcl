@@ -41,24 +41,24 @@ proc order_by_location {flops} {
 
 # Keep synchronizer pairs together
 # A first stage feeds only its own second stage, so it is never the end of a
-# chain and never drives another flop's SI.
+# chain and never drives another flop's SI. The pair is found by name.
 proc glue_synchronizers {order} {
+  upvar block block
   set second_of [dict create]
   foreach flop $order {
-    if {![string match *sync_s1* [$flop getName]]} continue
-    set net [[$flop findITerm QN] getNet]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"
-          && [string match SDFH* [[$load getMaster] getName]]} {
-        dict set second_of [$flop getName] $load
-      }
+    set name [$flop getName]
+    if {![string match *sync_s1* $name]} continue
+    set second [$block findInst [string map {sync_s1 sync_s2} $name]]
+    if {$second eq "NULL"} {
+      error "no second stage for $name"
     }
+    dict set second_of $name $second
   }
-  set seconds [dict values $second_of]
   set result {}
   foreach flop $order {
-    if {$flop in $seconds} continue
+    set name [$flop getName]
+    if {[string match *sync_s2* $name]
+        && [$block findInst [string map {sync_s2 sync_s1} $name]] ne "NULL"} continue
     lappend result $flop
     if {[dict exists $second_of [$flop getName]]} {
       lappend result [dict get $second_of [$flop getName]]
@@ -79,30 +79,43 @@ proc output_net {iterm} {
   return $net
 }
 
+# Remove a tie cell left without loads
+proc remove_idle_tie {net} {
+  if {$net eq "NULL"} return
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} return
+  set tie [[lindex $iterms 0] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
 # Drive a scan output port from the last flop
-# The port's tie cell is removed and a buffer keeps the port load off the
-# flop's functional net.
+# A buffer keeps the port load off the flop's functional net.
 proc drive_port {port_name flop} {
   upvar block block db db
   set port [$block findBTerm $port_name]
   set port_net [$port getNet]
 
-  # Give the port a net of its own where synthesis tied it to a constant net
-  # shared with other ports.
-  if {[$port_net getSigType] ne "SIGNAL" || [llength [$port_net getBTerms]] > 1} {
-    $port disconnect
-    set port_net [odb::dbNet_create $block "${port_name}_scan"]
-    $port connect $port_net
-  }
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      $iterm disconnect
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
+  # Give the port a net of its own
+  # Synthesis drives the tied scan outputs through buffers or straight from a
+  # constant net that other loads share, such as the test enables of inferred
+  # clock gates. A buffer that drives the port alone is removed, and a shared
+  # net keeps its driver and its other loads.
+  $port disconnect
+  set iterms [$port_net getITerms]
+  if {[llength $iterms] == 1 && [llength [$port_net getBTerms]] == 0} {
+    set driver [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set constant [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $port_net
+      remove_idle_tie $constant
     }
   }
+  set port_net [odb::dbNet_create $block "${port_name}_scan"]
+  $port connect $port_net
   regexp {_75t_(\w+)$} [[$flop getMaster] getName] -> vt
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
   set buffer [odb::dbInst_create $block $buffer_master "${port_name}_buffer"]

@@ -36,6 +36,20 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops replaced by SDFH"
 
+# Put every clock gate's test enable on scan_en
+# Synthesis ties the test enable of the gates that it infers to a constant,
+# which would stop the clock of their registers while the chains shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+puts "Scan swap: $gates clock gates moved to scan_en"
+
 # Restore constraints on the rebuilt flops
 # Destroying an instance drops every exception that names its pins, so the
 # synthesis SDC is read again before the flow writes its own copy.

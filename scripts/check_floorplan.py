@@ -428,7 +428,10 @@ def check_chains(design, masters, chain_count, report):
             for position, flop in enumerate(order):
                 if "sync_s1" in flop:
                     following = order[position + 1] if position + 1 < len(order) else None
-                    if following is None or net_of.get((following, "D")) != net_of.get((flop, "QN")):
+                    # Synthesis keeps each register's polarity, so the second
+                    # stage may take the first stage's QN through an inverter.
+                    _, through = next_stage(net_of.get((flop, "QN")))
+                    if following is None or net_of.get((following, "D")) not in through:
                         problem = f"chain leaves synchronizer first stage {flop}"
                         break
         visited.update(order)
