@@ -405,6 +405,12 @@ The minimum length covers the synchronizer (two cycles), opening the clock
 gates (one cycle), the reset itself and the registered fan-out of the
 synchronized reset.
 
+Seen from the ports, a reset ends at the third rising edge of its clock
+after the pin rises (two synchronizer stages and the reset register). The
+first cycle after the reset is the one that follows that edge: a frame
+start, a beat or a ring byte offered in it is taken, and one offered
+earlier is ignored. ``si_ready`` rises at the earliest one edge later.
+
 Clock gating
 ~~~~~~~~~~~~
 
