@@ -43,9 +43,6 @@
   "bench": {
     "top": "sce_tb",
     "files": [
-      "tb/models/fakeram7_256x256.sv",
-      "tb/models/fakeram7_64x256.sv",
-      "tb/models/fakeram_256x64.sv",
       "tb/sce_tb_pkg.sv",
       "tb/sce_tb.sv"
     ],
@@ -53,9 +50,19 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring",
+      "+test=stalls",
+      "+test=stalls +case=tests/cases/restart.txt +seed=2",
+      "+test=errors",
+      "+test=restart",
+      "+test=coverage",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

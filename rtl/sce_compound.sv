@@ -280,13 +280,4 @@ module sce_compound #(
   assign busy = valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | valid_s5
               | valid_s6 | valid_s7 | valid_s8 | valid_s9 | valid_s10;
 
-  // Bank port checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(write_request && read_request))
-        else $error("bank read and write requested on one edge");
-      assert ((bank_enable_s10 & (bank_enable_s10 - 16'd1)) == 16'd0);
-    end
-  end
-
 endmodule

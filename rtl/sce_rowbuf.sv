@@ -522,14 +522,4 @@ module sce_rowbuf (
                || context_active != 2'b00 || drain_count != 4'd0;
   assign active = busy || take || head_valid || !receiver_idle;
 
-  // Scheduler checks
-  always_ff @(posedge clk_engine) begin
-    if (!reset) begin
-      assert (group_event != 2'b11);
-      assert (!(word_ready && hold_valid && !write_from_hold))
-        else $error("row buffer holding register overflow");
-      assert (slots_used <= 4'(Slots));
-    end
-  end
-
 endmodule

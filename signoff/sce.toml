@@ -40,3 +40,10 @@ reason = "scan chains are stitched after global placement; functional mode holds
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Latency bench, on the macro pins
+[[extra_bench]]
+top = "sce_latency_tb"
+files = ["tb/sce_tb_pkg.sv", "tb/sce_mem_probe.sv", "tb/sce_latency_tb.sv"]
+plusargs = ["+period_ns=0.678"]
+timescale = "1ns/1ps"
