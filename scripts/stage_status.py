@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Stage figures of the layout flow, appended to a status file."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+import time
+
+
+def read_metrics(logs, stage):
+    path = os.path.join(logs, f"{stage}.json")
+    if not os.path.exists(path):
+        sys.exit(f"stage_status: {path} not found")
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def pick(metrics, *suffixes):
+    for suffix in suffixes:
+        for key, value in metrics.items():
+            if key.endswith(suffix):
+                return value
+    return None
+
+
+def elapsed(logs, stage):
+    total = 0
+    for log in glob.glob(os.path.join(logs, f"{stage[0]}_*.log")):
+        with open(log, errors="replace") as handle:
+            for line in handle:
+                match = re.search(r"Elapsed time: (?:(\d+):)?(\d+):([\d.]+)", line)
+                if match:
+                    hours, minutes, seconds = match.groups()
+                    total += int(hours or 0) * 3600 + int(minutes) * 60 + float(seconds)
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage")
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--status")
+    parser.add_argument("--gate", action="store_true",
+                        help="fail unless overflow is 0 and WNS is above the floor")
+    parser.add_argument("--wns-floor", type=float, default=-100.0)
+    args = parser.parse_args()
+
+    metrics = read_metrics(args.logs, args.stage)
+    figures = {
+        "wns": pick(metrics, "timing__setup__ws"),
+        "tns": pick(metrics, "timing__setup__tns"),
+        "hold": pick(metrics, "timing__hold__ws"),
+        "overflow": pick(metrics, "route__overflow"),
+        "drc": pick(metrics, "route__drc_errors"),
+        "area": pick(metrics, "design__instance__area__stdcell"),
+        "cells": pick(metrics, "design__instance__count__stdcell"),
+    }
+
+    if args.gate:
+        problems = []
+        if figures["overflow"] is None or figures["wns"] is None:
+            problems.append("overflow or WNS missing from the metrics")
+        else:
+            if figures["overflow"] != 0:
+                problems.append(f"global route overflow {figures['overflow']}")
+            if figures["wns"] < args.wns_floor:
+                problems.append(f"WNS {figures['wns']:.1f} ps is below the floor {args.wns_floor:.0f} ps")
+        if problems:
+            print("stage_status: detailed route not started: " + ", ".join(problems))
+            sys.exit(1)
+        print(f"stage_status: {args.stage} clears the route gate")
+        return
+
+    def show(value, form):
+        return "n/a" if value is None else form.format(value)
+
+    line = (f"{time.strftime('%H:%M:%S')} {args.stage:10s}"
+            f" wns {show(figures['wns'], '{:.1f}')} ps"
+            f" tns {show(figures['tns'], '{:.0f}')} ps"
+            f" hold {show(figures['hold'], '{:.1f}')} ps"
+            f" overflow {show(figures['overflow'], '{}')}"
+            f" drc {show(figures['drc'], '{}')}"
+            f" cells {show(figures['cells'], '{}')}"
+            f" area {show(figures['area'], '{:.0f}')} um2"
+            f" stage time {elapsed(args.logs, args.stage):.0f} s")
+    print("stage_status: " + line)
+    if args.status:
+        with open(args.status, "a") as handle:
+            handle.write(line + "\n")
+
+
+if __name__ == "__main__":
+    main()
