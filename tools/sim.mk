@@ -1,0 +1,68 @@
+# Own simulations and measurements on poppy and laypnr
+
+SIM_EXE ?= poppy
+SIM_THREADS ?= 4
+PNR_EXE ?= /usr/local/bin/laypnr
+MEASURE_DIR ?= build/sce/measure
+MEASURE_NETLIST ?= build/sce/final/sce.v
+MEASURE_DEF ?= build/sce/final/sce.def
+MEASURE_SPEF ?=
+MEASURE_CORNERS ?= SS TT FF
+MEASURE_MODES ?= func shift
+STAGE_SLACK_TABLE ?= runs/stage_slack.rst
+PLACED_ODB ?= build/sce/flow/results/asap7/sce/base/3_place.odb
+
+# Run netlists from unknown state with the kit's cells and no timing views
+SCAN_SHIFT_SIM = $(SIM_EXE) sim --top scan_shift_tb -nospecify --threads $(SIM_THREADS) --seed 1
+RESET_XCHECK_SIM = $(SIM_EXE) sim --top reset_xcheck_tb -nospecify --threads $(SIM_THREADS) --seed 1
+MEASURE_PNR = $(PNR_EXE) -threads $(SIM_THREADS) -exit -no_init -no_splash
+
+.PHONY: scan-shift reset-xcheck reset-xcheck-rtl reset-xcheck-netlist measure-stage-slack measure-clocks placed-netlist
+
+scan-shift:
+	@python3 scripts/scan_shift/run_scan_shift.py $(MEASURE_NETLIST) --work $(MEASURE_DIR)/scan_shift \
+	    --simulator "$(SCAN_SHIFT_SIM)"
+
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
+
+reset-xcheck-rtl:
+	@python3 scripts/reset_xcheck/run_reset_xcheck.py --work $(MEASURE_DIR)/reset_xcheck \
+	    --simulator "$(RESET_XCHECK_SIM)"
+
+reset-xcheck-netlist:
+	@python3 scripts/reset_xcheck/run_reset_xcheck.py --netlist $(MEASURE_NETLIST) --work $(MEASURE_DIR)/reset_xcheck \
+	    --simulator "$(RESET_XCHECK_SIM)"
+
+# Write a placed netlist for the simulations until the final one exists
+placed-netlist:
+	@mkdir -p $(MEASURE_DIR)
+	@printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(PLACED_ODB)) $(abspath $(MEASURE_DIR))/placed.v \
+	    > $(MEASURE_DIR)/placed_netlist.tcl
+	@$(MEASURE_PNR) $(MEASURE_DIR)/placed_netlist.tcl > $(MEASURE_DIR)/placed_netlist.log 2>&1 || \
+	    { tail -5 $(MEASURE_DIR)/placed_netlist.log; exit 1; }
+	@echo "placed-netlist: $(MEASURE_DIR)/placed.v"
+
+measure-stage-slack:
+	@mkdir -p $(MEASURE_DIR)
+	@echo "measure-stage-slack: $(MEASURE_DEF), log in $(MEASURE_DIR)/stage_slack.log"
+	@SCE_DEF=$(MEASURE_DEF) SCE_SPEF=$(MEASURE_SPEF) SCE_TABLE=$(STAGE_SLACK_TABLE) \
+	    $(MEASURE_PNR) scripts/measure_stage_slack.tcl > $(MEASURE_DIR)/stage_slack.log 2>&1; \
+	status=$$?; \
+	grep -E '^(measure_stage_slack:|  s[0-9]|FIGURE|PASS|FAIL|Error)' $(MEASURE_DIR)/stage_slack.log; \
+	exit $$status
+
+# Run one session for each corner and mode, so that no corner's latency leaks into another
+measure-clocks:
+	@mkdir -p $(MEASURE_DIR)
+	@failed=0; \
+	for corner in $(MEASURE_CORNERS); do \
+	  for mode in $(MEASURE_MODES); do \
+	    log=$(MEASURE_DIR)/clocks_$${corner}_$${mode}.log; \
+	    echo "measure-clocks: $$corner $$mode, log in $$log"; \
+	    SCE_DEF=$(MEASURE_DEF) SCE_SPEF=$(MEASURE_SPEF) SCE_CORNER=$$corner SCE_MODE=$$mode \
+	      $(MEASURE_PNR) scripts/measure_clocks.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(measure_clocks:|  over:|  and |FIGURE|PASS|FAIL|Error)' $$log; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL measure_clocks"; exit 1; fi; \
+	echo "PASS measure_clocks"
