@@ -428,8 +428,30 @@ Floorplan
 
 The outline is an L whose bounding box is 1.5 wide by 1 tall, with the
 northeast 40% of the width by 50% of the height removed for the colour
-Doppler processor. The L's area is 0.8 of the box. The outline is fixed at
-RTL freeze from the measured cell area at 62% utilization over the L.
+Doppler processor. The L's area is 0.8 of the box.
+
+Utilization sets the outline only where the macros allow it. The first
+full synthesis gave 6,204 um2 of cells, which with 48,502 um2 of macros
+and 62% utilization over the L would call for an L of 88,200 um2 in a box
+of 406.8 x 271.2 um. The south row is narrower than that box allows:
+five facing pairs take 10 x 33.25 + 5 x 12 = 392.5 um, and the ring and
+scan pins need a gap of about 29 um between two pairs. The box is
+therefore set by the south row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 421.20 x 280.80 um (1.5:1), edges on the 0.54 um row and site grid
+   * - Notch (removed, northeast)
+     - 168.48 x 140.26 um, its lower edge half a row above a rail
+   * - L area (die_area_um2)
+     - 94,641 um2
+   * - Utilization over the L after placement
+     - 59.5% (cells, taps and macros)
 
 .. list-table::
    :header-rows: 1
