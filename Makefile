@@ -20,7 +20,7 @@ cases:
 
 # Bench, mutants and lock in sign-off
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Constraints and taps on the placed design
 ci-early: place

@@ -101,8 +101,8 @@ proc drive_port {port_name flop} {
   # Give the port a net of its own
   # Synthesis drives the tied scan outputs through buffers or straight from a
   # constant net that other loads share, such as the test enables of inferred
-  # clock gates. A buffer that drives the port alone is removed, and a shared
-  # net keeps its driver and its other loads.
+  # clock gates. A buffer or tie cell left driving nothing is removed, so
+  # that no net keeps the port's name, and a shared net keeps its driver.
   $port disconnect
   set iterms [$port_net getITerms]
   if {[llength $iterms] == 1 && [llength [$port_net getBTerms]] == 0} {
@@ -112,6 +112,8 @@ proc drive_port {port_name flop} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $port_net
       remove_idle_tie $constant
+    } else {
+      remove_idle_tie $port_net
     }
   }
   set port_net [odb::dbNet_create $block "${port_name}_scan"]

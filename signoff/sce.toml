@@ -2,10 +2,13 @@ include = "signoff/sce.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+final = "build/sce/final"
+
 [files]
 synth = "build/sce/synth/sce.v"
-def = "build/sce/final/sce.def"
-gds = "build/sce/final/sce.gds"
+def = "$final/sce.def"
+gds = "$final/sce.gds"
 
 # Modes
 [[mode]]
@@ -35,6 +38,23 @@ hold = { scan_en = 0 }
 ports = ["scan_core_in*", "scan_core_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; functional mode holds scan_en low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into two-flop synchronizers; rst_ring_n also feeds the ring-reset indicator on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_seq.request", "u_ring.acknowledge", "u_frame_seq.error_flags"]
+reason = "request and acknowledge of the four-phase configuration exchange, and the sticky error flags read over the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.staged_*", "u_ring.held", "u_ring.transfer_events"]
+reason = "the held staged set stands still while the acknowledge is high, and the core copies it only in the cycle that the synchronized acknowledge enables"
 
 # Power
 [power]
