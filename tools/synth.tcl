@@ -21,7 +21,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate register groups on their enables
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # Price SLVT leakage, which holds the SLVT share down
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
