@@ -47,8 +47,18 @@ something.
      -
      -
      - 6,204 (38,801 cells)
+   * - 4
+     - 0389eee
+     - global route
+     - −229
+     - −128,109
+     - +1.8
+     - 43
+     -
+     - 8,827
 
 Records:
 
 - ``run_001_first_synthesis.rst``: cell count, sizing decision, long paths
 - ``run_002_first_placement.rst``: scan stitch fault, pin and macro check
+- ``run_004_first_clock_tree.rst``: clock tree depth and the long path groups
