@@ -6,6 +6,7 @@
     "rtl/sce_sram_bank.sv",
     "rtl/sce_sram_row.sv",
     "rtl/sce_sram_diff.sv",
+    "rtl/sce_carry_save.sv",
     "rtl/sce_lane.sv",
     "rtl/sce_aligner.sv",
     "rtl/sce_compound.sv",

@@ -266,9 +266,10 @@ Difference map
 In a normal frame, each sweep reads the eight words of its band, one every
 four cycles, on the read phase of the engine clock. In the last row of a
 band the sweep also writes the eight updated words, on the write phase,
-each after the read of the same word. Word p is read at edge T + 4p − 3,
-early enough for kw of group 4p to be in its stage s4 register, and
-written at edge T + 4p + 12. A restart frame only writes.
+each after the read of the same word. Word p is read at edge T + 4p − 5
+and written at edge T + 4p + 12. The read comes two cycles before kw of
+group 4p strictly needs it, so that kw is complete in stage s3 and the s4
+register that the lanes read is a plain copy. A restart frame only writes.
 
 Configuration transfer
 ----------------------

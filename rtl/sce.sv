@@ -97,9 +97,10 @@ module sce #(
   logic [LANES-1:0][16:0] difference_s1;
   logic [LANES-1:0]       covered_s1;
   logic [8:0]             stage_valid;
+  logic [4:0]             group_s4;
   logic [4:0]             group_s5;
   logic [4:0]             group_s8;
-  logic [2:0]             band_row_s5;
+  logic [2:0]             band_row_s4;
   logic [7:0]             row_s8;
   logic                   restart_s3;
   logic                   restart_s7;
@@ -238,9 +239,10 @@ module sce #(
     .issue_restart (issue_restart),
     .blend_s7      (blend_s7),
     .stage_valid   (stage_valid),
+    .group_s4      (group_s4),
     .group_s5      (group_s5),
     .group_s8      (group_s8),
-    .band_row_s5   (band_row_s5),
+    .band_row_s4   (band_row_s4),
     .row_s8        (row_s8),
     .restart_s3    (restart_s3),
     .restart_s7    (restart_s7),
@@ -258,11 +260,11 @@ module sce #(
     .launch_band      (launch_band),
     .launch_restart   (launch_restart),
     .issue_valid      (issue_valid),
-    .issue_word_index (issue_group[1:0]),
     .stage_valid      (stage_valid),
+    .group_s4         (group_s4),
     .group_s5         (group_s5),
     .group_s8         (group_s8),
-    .band_row_s5      (band_row_s5),
+    .band_row_s4      (band_row_s4),
     .row_s8           (row_s8),
     .restart_s3       (restart_s3),
     .restart_s7       (restart_s7),

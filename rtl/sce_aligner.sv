@@ -73,8 +73,6 @@ module sce_aligner #(
 
   // Issue the group, stage s0
   logic                valid_s0;
-  logic                sram_s0;
-  logic [4:0]          rotation_s0;
   logic [7:0]          fraction_s0;
   logic signed [19:0]  low_margin_s0;
   logic signed [19:0]  high_margin_s0;
@@ -94,8 +92,6 @@ module sce_aligner #(
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      sram_s0        <= issue_sram;
-      rotation_s0    <= {issue_group[1:0], 3'b000} + {1'b0, issue_position[11:8]};
       fraction_s0    <= issue_position[7:0];
       low_margin_s0  <= sweep_low[issue_sram] + group_offset;
       high_margin_s0 <= sweep_high[issue_sram] - group_offset;
@@ -115,20 +111,57 @@ module sce_aligner #(
     end
   end
 
-  // Rotate the window by the group position
-  logic [15:0] rotate_level [6][WindowSamples];
+  // Decode the window select of each tap, stage s0
+  // Tap n takes window sample (n + rotation) mod 32 of the issuing SRAM, and
+  // the last tap gives the last lane its s[i+1]. The selects are decoded
+  // one-hot before the edge and registered per tap, so the mux after the
+  // window is a single AND-OR with light select loads.
+  localparam int Taps = LANES + 1;
+
+  logic [4:0]                           rotation;
+  logic [WindowSamples-1:0]             rotation_decoded;
+  logic [Taps-1:0][2*WindowSamples-1:0] tap_select_s0;
+
+  assign rotation = {issue_group[1:0], 3'b000} + {1'b0, issue_position[11:8]};
 
   always_comb begin
     for (int index = 0; index < WindowSamples; index++) begin
-      rotate_level[0][index] = window_s0[sram_s0][index / 16][16*(index % 16) +: 16];
+      rotation_decoded[index] = rotation == 5'(index);
     end
-    for (int level = 0; level < 5; level++) begin
+  end
+
+  for (genvar tap = 0; tap < Taps; tap++) begin : g_tap_select
+    logic [WindowSamples-1:0] tap_decoded;
+
+    always_comb begin
       for (int index = 0; index < WindowSamples; index++) begin
-        if (rotation_s0[level]) begin
-          rotate_level[level+1][index] = rotate_level[level][(index + (1 << level)) % WindowSamples];
-        end else begin
-          rotate_level[level+1][index] = rotate_level[level][index];
-        end
+        tap_decoded[index] = rotation_decoded[(index + WindowSamples - tap) % WindowSamples];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue_valid) begin
+        tap_select_s0[tap] <= issue_sram ? {tap_decoded, {WindowSamples{1'b0}}}
+                                         : {{WindowSamples{1'b0}}, tap_decoded};
+      end
+    end
+  end
+
+  // Pick each tap's sample from both windows
+  logic [2*WindowSamples-1:0][15:0] window_sample;
+  logic [Taps-1:0][15:0]            tap_sample;
+
+  for (genvar sram = 0; sram < 2; sram++) begin : g_window_sample
+    for (genvar index = 0; index < WindowSamples; index++) begin : g_index
+      assign window_sample[sram*WindowSamples+index] = window_s0[sram][index/16][16*(index%16) +: 16];
+    end
+  end
+
+  always_comb begin
+    for (int tap = 0; tap < Taps; tap++) begin
+      tap_sample[tap] = '0;
+      for (int index = 0; index < 2 * WindowSamples; index++) begin
+        tap_sample[tap] = tap_sample[tap] | (window_sample[index] & {16{tap_select_s0[tap][index]}});
       end
     end
   end
@@ -149,8 +182,8 @@ module sce_aligner #(
 
     always_ff @(posedge clk) begin
       if (valid_s0) begin
-        sample_s1[lane]     <= rotate_level[5][lane];
-        difference_s1[lane] <= {1'b0, rotate_level[5][lane+1]} - {1'b0, rotate_level[5][lane]};
+        sample_s1[lane]     <= tap_sample[lane];
+        difference_s1[lane] <= {1'b0, tap_sample[lane+1]} - {1'b0, tap_sample[lane]};
         covered_s1[lane]    <= low_covered && high_covered;
       end
     end

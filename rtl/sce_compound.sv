@@ -12,9 +12,10 @@ module sce_compound #(
   input  logic                   issue_restart,
   input  logic [LANES-1:0][15:0] blend_s7,
   output logic [8:0]             stage_valid,
+  output logic [4:0]             group_s4,
   output logic [4:0]             group_s5,
   output logic [4:0]             group_s8,
-  output logic [2:0]             band_row_s5,
+  output logic [2:0]             band_row_s4,
   output logic [7:0]             row_s8,
   output logic                   restart_s3,
   output logic                   restart_s7,
@@ -40,7 +41,6 @@ module sce_compound #(
   logic [4:0] group_s1;
   logic [4:0] group_s2;
   logic [4:0] group_s3;
-  logic [4:0] group_s4;
   logic [4:0] group_s6;
   logic [4:0] group_s7;
   logic [7:0] row_s0;
@@ -164,7 +164,7 @@ module sce_compound #(
 
   assign stage_valid = {valid_s8, valid_s7, valid_s6, valid_s5, valid_s4,
                         valid_s3, valid_s2, valid_s1, valid_s0};
-  assign band_row_s5 = row_s5[2:0];
+  assign band_row_s4 = row_s4[2:0];
 
   // Write gather, first and second half
   logic [LANES-1:0][15:0] write_low_s8;
@@ -187,6 +187,7 @@ module sce_compound #(
   logic        write_request;
   logic [15:0] bank_enable_s10;
   logic        bank_write_s10;
+  logic        bank_read_s10;
   logic [7:0]  bank_address_s10;
   logic [255:0] bank_write_data_s10;
 
@@ -197,15 +198,19 @@ module sce_compound #(
     if (reset) begin
       bank_enable_s10 <= '0;
       bank_write_s10  <= 1'b0;
+      bank_read_s10   <= 1'b0;
     end else if (write_request) begin
       bank_enable_s10 <= 16'(1) << row_s8[7:4];
       bank_write_s10  <= 1'b1;
+      bank_read_s10   <= 1'b0;
     end else if (read_request) begin
       bank_enable_s10 <= 16'(1) << row_s0[7:4];
       bank_write_s10  <= 1'b0;
+      bank_read_s10   <= 1'b1;
     end else begin
       bank_enable_s10 <= '0;
       bank_write_s10  <= 1'b0;
+      bank_read_s10   <= 1'b0;
     end
   end
 
@@ -235,26 +240,37 @@ module sce_compound #(
   end
 
   // Delay the bank select to the read data
-  logic [15:0] read_select_s2;
+  // The select is kept once for each lane's two pixels (n and n + 8) to
+  // split its load of 256 gates, and the C register enable has a flag of its
+  // own, so neither waits for a wide OR.
+  localparam int Slices = PixelsPerWord / 2;
+
+  logic [Slices-1:0][15:0] read_select_s2;
+  logic                    read_valid_s2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_select_s2 <= '0;
+      read_valid_s2  <= 1'b0;
     end else begin
-      read_select_s2 <= bank_write_s10 ? 16'd0 : bank_enable_s10;
+      read_select_s2 <= {Slices{bank_read_s10 ? bank_enable_s10 : 16'd0}};
+      read_valid_s2  <= bank_read_s10;
     end
   end
 
   // Read mux, first stage per bank pair
-  logic [7:0][255:0] pair_read_data;
+  logic [7:0][PixelsPerWord-1:0][15:0] pair_read_data;
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair
-    assign pair_read_data[pair] = (bank_read_data[2*pair]   & {256{read_select_s2[2*pair]}})
-                                | (bank_read_data[2*pair+1] & {256{read_select_s2[2*pair+1]}});
+    for (genvar pixel = 0; pixel < PixelsPerWord; pixel++) begin : g_pixel
+      assign pair_read_data[pair][pixel] =
+          (bank_read_data[2*pair][16*pixel +: 16]   & {16{read_select_s2[pixel % Slices][2*pair]}})
+        | (bank_read_data[2*pair+1][16*pixel +: 16] & {16{read_select_s2[pixel % Slices][2*pair+1]}});
+    end
   end
 
   // Read mux along the spine
-  logic [255:0] spine_read_data;
+  logic [PixelsPerWord-1:0][15:0] spine_read_data;
 
   always_comb begin
     spine_read_data = '0;
@@ -263,18 +279,25 @@ module sce_compound #(
     end
   end
 
-  // Load the C register, stage s3
-  logic [PixelsPerWord-1:0][15:0] compound_word_s3;
+  // Load the C register of each lane, stage s3
+  // Even groups take the low half of the word as it arrives, and odd groups
+  // the high half held from the cycle before. A restart group reads no bank
+  // and gets C = 0 here, so the lanes need no mux of their own.
+  logic [LANES-1:0][15:0] compound_high_s3;
 
   always_ff @(posedge clk) begin
-    if (read_select_s2 != 16'd0) begin
-      compound_word_s3 <= spine_read_data;
+    if (read_valid_s2) begin
+      compound_high_s3 <= spine_read_data[PixelsPerWord-1:LANES];
     end
   end
 
-  // Pick each lane's pixel from the half of the group
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_pixel
-    assign compound_s3[lane] = compound_word_s3[group_s3[0] ? lane + LANES : lane];
+  always_ff @(posedge clk) begin
+    if (valid_s2) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        compound_s3[lane] <= spine_read_data[lane]
+                           | (compound_high_s3[lane] & {16{!read_valid_s2 && !restart_s2}});
+      end
+    end
   end
 
   assign busy = valid_s0 | valid_s1 | valid_s2 | valid_s3 | valid_s4 | valid_s5

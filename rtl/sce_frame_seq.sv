@@ -178,13 +178,19 @@ module sce_frame_seq (
   end
 
   // Take the frame angle on its first beat
+  // An index of 9 or more drops the frame, so it is clamped to the last angle
+  // to keep the table read in range.
+  logic [3:0] angle_index;
+
+  assign angle_index = first_angle > 4'd8 ? 4'd8 : first_angle;
+
   always_ff @(posedge clk) begin
     if (first_beat) begin
-      angle_weight <= shadow_weight[first_angle];
-      angle_offset <= shadow_offset[first_angle];
-      angle_slope  <= shadow_slope[first_angle];
-      angle_low    <= shadow_low[first_angle];
-      angle_high   <= shadow_high[first_angle];
+      angle_weight <= shadow_weight[angle_index];
+      angle_offset <= shadow_offset[angle_index];
+      angle_slope  <= shadow_slope[angle_index];
+      angle_low    <= shadow_low[angle_index];
+      angle_high   <= shadow_high[angle_index];
     end
   end
 

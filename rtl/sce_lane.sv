@@ -21,48 +21,66 @@ module sce_lane (
 );
 
   // Interpolation partial products
-  logic signed [20:0] product_low_s2;
-  logic signed [20:0] product_high_s2;
-  logic        [15:0] sample_s2;
-  logic               covered_s2;
+  // The sum s[i]·2^8 + 2^7 + f·d lies in 0 to 2^24 - 1, so the rows are added
+  // modulo 2^24 and kept in carry-save form until the next stage.
+  localparam int InterpolationRows = 9;
+
+  logic [InterpolationRows-1:0][23:0] interpolation_rows;
+  logic [23:0] interpolation_sum;
+  logic [23:0] interpolation_carry;
+  logic [23:0] interpolation_sum_s2;
+  logic [23:0] interpolation_carry_s2;
+  logic        covered_s2;
+
+  assign interpolation_rows[0] = {sample_s1, 8'h80};
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_fraction_row
+    assign interpolation_rows[bit_index+1] =
+        fraction_s1[bit_index] ? 24'(24'(signed'(difference_s1)) << bit_index) : 24'd0;
+  end
+
+  sce_carry_save #(
+    .ROWS  (InterpolationRows),
+    .WIDTH (24)
+  ) u_interpolation_tree (
+    .rows  (interpolation_rows),
+    .sum   (interpolation_sum),
+    .carry (interpolation_carry)
+  );
 
   always_ff @(posedge clk) begin
     if (valid_s1) begin
-      product_low_s2  <= signed'(difference_s1) * signed'({1'b0, fraction_s1[3:0]});
-      product_high_s2 <= signed'(difference_s1) * signed'({1'b0, fraction_s1[7:4]});
-      sample_s2       <= sample_s1;
-      covered_s2      <= covered_s1;
+      interpolation_sum_s2   <= interpolation_sum;
+      interpolation_carry_s2 <= interpolation_carry;
+      covered_s2             <= covered_s1;
     end
   end
 
-  // Final add, round and add s[i]
-  logic [15:0] interpolated;
+  // Final add of the interpolation
+  logic [23:0] interpolated_total;
   logic [15:0] interpolated_s3;
   logic        covered_s3;
 
-  assign interpolated = 16'((signed'({2'b00, sample_s2, 8'h80})
-                           + 26'(product_low_s2)
-                           + (26'(product_high_s2) <<< 4)) >>> 8);
+  assign interpolated_total = interpolation_sum_s2 + interpolation_carry_s2;
 
   always_ff @(posedge clk) begin
     if (valid_s2) begin
-      interpolated_s3 <= interpolated;
+      interpolated_s3 <= interpolated_total[23:8];
       covered_s3      <= covered_s2;
     end
   end
 
   // Subtract the compound
-  logic        [15:0] compound_used;
   logic signed [16:0] residual;
   logic        [15:0] rising;
   logic        [15:0] falling;
   logic signed [16:0] residual_s4;
   logic        [15:0] base_s4;
 
-  assign compound_used = restart_s3 ? 16'd0 : compound_s3;
-  assign residual      = signed'({1'b0, interpolated_s3}) - signed'({1'b0, compound_used});
-  assign rising        = interpolated_s3 - compound_used;
-  assign falling       = compound_used - interpolated_s3;
+  // A restart group arrives with C = 0
+  assign residual = signed'({1'b0, interpolated_s3}) - signed'({1'b0, compound_s3});
+  assign rising   = interpolated_s3 - compound_s3;
+  assign falling  = compound_s3 - interpolated_s3;
 
   // Carry x (or 0) as the base of a restart frame and clear the residual,
   // so the blend stage gives x, 0 or C without a separate path.
@@ -80,28 +98,51 @@ module sce_lane (
   end
 
   // Blend partial products
-  logic signed [22:0] product_low_s5;
-  logic signed [22:0] product_high_s5;
-  logic        [15:0] base_s5;
+  // The rounding constant goes in as one more row. kw·e + 2^11 fits in 30
+  // signed bits, so the rows are added modulo 2^30.
+  localparam int BlendRows = 13;
+
+  logic [BlendRows-1:0][29:0] blend_rows;
+  logic [29:0] blend_sum;
+  logic [29:0] blend_carry;
+  logic [29:0] blend_sum_s5;
+  logic [29:0] blend_carry_s5;
+  logic [15:0] base_s5;
+
+  assign blend_rows[0] = 30'd2048;
+
+  for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_weight_row
+    assign blend_rows[bit_index+1] =
+        weight_s4[bit_index] ? 30'(30'(residual_s4) << bit_index) : 30'd0;
+  end
+
+  sce_carry_save #(
+    .ROWS  (BlendRows),
+    .WIDTH (30)
+  ) u_blend_tree (
+    .rows  (blend_rows),
+    .sum   (blend_sum),
+    .carry (blend_carry)
+  );
 
   always_ff @(posedge clk) begin
     if (valid_s4) begin
-      product_low_s5  <= residual_s4 * signed'({1'b0, weight_s4[5:0]});
-      product_high_s5 <= residual_s4 * signed'({1'b0, weight_s4[11:6]});
-      base_s5         <= base_s4;
+      blend_sum_s5   <= blend_sum;
+      blend_carry_s5 <= blend_carry;
+      base_s5        <= base_s4;
     end
   end
 
-  // Final add and round
-  logic signed [17:0] correction;
+  // Final add of the blend
+  logic [29:0]        blend_total;
   logic signed [17:0] correction_s6;
   logic        [15:0] base_s6;
 
-  assign correction = 18'((30'(product_low_s5) + (30'(product_high_s5) <<< 6) + 30'sd2048) >>> 12);
+  assign blend_total = blend_sum_s5 + blend_carry_s5;
 
   always_ff @(posedge clk) begin
     if (valid_s5) begin
-      correction_s6 <= correction;
+      correction_s6 <= signed'(blend_total[29:12]);
       base_s6       <= base_s5;
     end
   end

@@ -128,7 +128,9 @@ module sce_ring (
   logic [3:0]        entry;
   logic              table_address;
 
-  assign angle  = packet_address[6:3];
+  // Clamp the angle index to the table size
+  // Every access checks the address first, so the clamp never changes one.
+  assign angle  = packet_address[6:3] > 4'd8 ? 4'd8 : packet_address[6:3];
   assign field  = packet_address[2:0];
   assign entry  = {packet_address[5], packet_address[3:1]};
   assign table_address = packet_address >= AddressTable && packet_address < AddressFlags;
