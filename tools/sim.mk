@@ -66,3 +66,20 @@ measure-clocks:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL measure_clocks"; exit 1; fi; \
 	echo "PASS measure_clocks"
+
+# Latency bench on a netlist
+# The cell models give every flop output 1 ns, so the core clock runs at 5 ns.
+LATENCY_SIM = $(SIM_EXE) sim --top sce_latency_tb -nospecify --threads $(SIM_THREADS) --seed 1
+.PHONY: latency-netlist
+latency-netlist:
+	@mkdir -p $(MEASURE_DIR)/latency
+	@python3 scripts/scan_shift/cell_models.py $(abspath $(MEASURE_DIR))/latency/cells.v
+	@printf '%s\n' $(abspath $(MEASURE_DIR))/latency/cells.v $(abspath $(wildcard tb/models/fakeram*.sv)) \
+	    $(abspath $(MEASURE_NETLIST)) $(abspath tb/sce_tb_pkg.sv tb/sce_mem_probe.sv tb/sce_latency_tb.sv) \
+	    > $(MEASURE_DIR)/latency/files.f
+	@echo "latency-netlist: $(MEASURE_NETLIST), log in $(MEASURE_DIR)/latency/latency.log"
+	@$(LATENCY_SIM) -f $(MEASURE_DIR)/latency/files.f +period_ns=5 > $(MEASURE_DIR)/latency/latency.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|BENCH)' $(MEASURE_DIR)/latency/latency.log; \
+	tail -1 $(MEASURE_DIR)/latency/latency.log | grep -q '^BENCH PASS' && [ $$status -eq 0 ] || \
+	    { echo "latency-netlist: failed"; exit 1; }
