@@ -116,11 +116,13 @@ proc drive_port {port_name flop} {
       remove_idle_tie $port_net
     }
   }
-  set port_net [odb::dbNet_create $block "${port_name}_scan"]
+  # Keep brackets out of new names, which parasitics readers take as bus bits
+  set base [string map {[ _ ] {}} $port_name]
+  set port_net [odb::dbNet_create $block "${base}_scan"]
   $port connect $port_net
   regexp {_75t_(\w+)$} [[$flop getMaster] getName] -> vt
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
-  set buffer [odb::dbInst_create $block $buffer_master "${port_name}_buffer"]
+  set buffer [odb::dbInst_create $block $buffer_master "${base}_buffer"]
   [$buffer findITerm A] connect [output_net [$flop findITerm QN]]
   [$buffer findITerm Y] connect $port_net
   lassign [$flop getLocation] x y
