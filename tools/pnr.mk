@@ -12,6 +12,18 @@ PNR_SDC ?= $(CURDIR)/constraints/sce_func.sdc
 # (DFFHQx4) is barred on the command line.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# laypnr's repair also buffers nets against crosstalk (noise cures), which no
+# limit of this block asks for and which took thousands of buffers at size.
+# The setting is kept in the database but can only be given once a design is
+# loaded, so a run-time copy of the platform's Tcl hook applies it after every
+# read. The platform's own hook is sourced first.
+PNR_SETTINGS = $(PNR_WORK)/pnr_settings.tcl
+
+# The tree builder spends skew on timing unless -max_skew bounds it. The skew
+# bound is the sign-off window at port registers, and the slew aim at the slow
+# corner keeps the clock pins under the sign-off limit at typical.
+PNR_CTS_ARGS = -max_skew 30 -max_slew 60
+
 # The netlist comes from our own synthesis. The -o options stop the flow from
 # running its own, and the stage hashes below restart it where inputs change.
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -19,21 +31,31 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
   SYNTH_NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
   DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  PLATFORM_TCL=$(PNR_SETTINGS) CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+# The flow's command line is kept in a file, so that a change to it restarts
+# the flow while edits to the other rules here do not.
+PNR_COMMAND = $(PNR_WORK)/pnr_command.txt
 
 # Stage inputs, each with the results that a change in them removes
 PNR_STAGES = \
-  synth:1_synth.odb:$(PNR_RESULTS)/1_2_yosys.v,$(PNR_RESULTS)/1_2_yosys.sdc,flow/config.mk,tools/pnr.mk \
+  synth:1_synth.odb:$(PNR_RESULTS)/1_2_yosys.v,$(PNR_RESULTS)/1_2_yosys.sdc,flow/config.mk,$(PNR_SETTINGS),$(PNR_COMMAND) \
   floorplan:2_1_floorplan.odb:flow/scan_swap.tcl \
   macros:2_2_floorplan_macro.odb:flow/macros.tcl \
   tapcell:2_3_floorplan_tapcell.odb:flow/tapcell.tcl \
   pdn:2_4_floorplan_pdn.odb:flow/pdn.tcl \
   pins:3_2_place_iop.odb:flow/pins.tcl \
-  stitch:3_3_place_gp.odb:flow/scan_stitch.tcl
+  stitch:3_3_place_gp.odb:flow/scan_stitch.tcl \
+  cts:4_1_cts.odb:flow/cts.tcl,flow/post_cts.tcl,flow/clone.tcl \
+  grt:5_1_grt.odb:flow/grt.tcl \
+  final:6_1_fill.odb:flow/final_report.tcl
 
-.PHONY: pnr-inputs floorplan place placed-image pnr-clean
+.PHONY: pnr-inputs floorplan place placed-image pnr-clean cts route final eco views
 
-pnr-inputs:
+pnr-inputs: $(PNR_SETTINGS)
+	$(file >$(PNR_COMMAND).new,$(PNR_MAKE))
+	@cmp -s $(PNR_COMMAND).new $(PNR_COMMAND) && rm $(PNR_COMMAND).new || mv $(PNR_COMMAND).new $(PNR_COMMAND)
 	@test -f $(PNR_NETLIST) || { echo "pnr: netlist $(PNR_NETLIST) not found"; exit 1; }
 	@test -f $(PNR_SDC) || { echo "pnr: constraints $(PNR_SDC) not found"; exit 1; }
 	@mkdir -p $(PNR_RESULTS) $(PNR_WORK)/hash
@@ -67,3 +89,103 @@ placed-image:
 
 pnr-clean:
 	rm -rf $(PNR_WORK)
+
+$(PNR_SETTINGS): tools/pnr.mk
+	@mkdir -p $(PNR_WORK)
+	@printf '%s\n' \
+	  'source $(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl' \
+	  'proc pnr_settings {args} { if {[ord::get_db_block] ne "NULL"} { set_signoff_parts -noise_cures 0 } }' \
+	  'trace add execution read_db leave pnr_settings' \
+	  'trace add execution link_design leave pnr_settings' > $@
+
+# Stage figures
+PNR_LOGS = $(PNR_WORK)/logs/asap7/sce/base
+PNR_STATUS = python3 scripts/stage_status.py --logs $(PNR_LOGS) --status $(PNR_WORK)/STATUS
+
+# Clock tree, cloning and post-tree repair
+cts: pnr-inputs
+	@echo "pnr: clock tree, register cloning and repair"
+	$(PNR_MAKE) cts
+	@$(PNR_STATUS) 4_1_cts
+
+# Global route, then detailed route and filler cells
+# Detailed routing starts only when global routing left no more overflow than
+# SCE_ROUTE_OVERFLOW_LIMIT (tracks) and the worst setup slack is above
+# SCE_ROUTE_WNS_FLOOR (ps).
+SCE_ROUTE_OVERFLOW_LIMIT ?= 0
+SCE_ROUTE_WNS_FLOOR ?= -100
+route: cts
+	@echo "pnr: global route"
+	$(PNR_MAKE) grt
+	@$(PNR_STATUS) 5_1_grt
+	@$(PNR_STATUS) --gate --wns-floor $(SCE_ROUTE_WNS_FLOOR) --overflow-limit $(SCE_ROUTE_OVERFLOW_LIMIT) 5_1_grt
+	@echo "pnr: detailed route and filler cells"
+	$(PNR_MAKE) route
+	@$(PNR_STATUS) 5_2_route
+
+# Final report and GDS of the routed flow
+PNR_FINAL = $(CURDIR)/build/sce/final
+final: route
+	@echo "pnr: final report and GDS merge"
+	$(PNR_MAKE) finish
+	@$(PNR_STATUS) 6_report
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_FROM=$(PNR_RESULTS) final-export
+
+# ECO round on the routed database
+# It always starts again from the flow's 6_final.odb and writes a variant of
+# its own, whose report and GDS the flow then makes. SCE_ECO_SPEF_DIR may name
+# a folder with slow.spef and fast.spef from sign-off.
+SCE_ECO_SPEF_DIR ?=
+PNR_ECO_RESULTS = $(PNR_WORK)/results/asap7/sce/eco
+PNR_ECO_LOGS = $(PNR_WORK)/logs/asap7/sce/eco
+eco: final
+	@echo "pnr: ECO round on $(PNR_RESULTS)/6_final.odb"
+	@mkdir -p $(PNR_ECO_RESULTS)
+	rm -f $(PNR_ECO_RESULTS)/*
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_ECO_RESULTS)/6_0_eco_input.odb
+	cp $(PNR_RESULTS)/6_final.sdc $(PNR_ECO_RESULTS)/6_0_eco_input.sdc
+	$(PNR_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  SCE_ECO_SPEF_DIR=$(SCE_ECO_SPEF_DIR) run > $(PNR_WORK)/eco_run.log 2>&1 \
+	  || { tail -30 $(PNR_WORK)/eco_run.log; exit 1; }
+	@grep "^ECO" $(PNR_WORK)/eco_run.log
+	$(PNR_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(PNR_ECO_RESULTS)/6_1_fill.sdc $(PNR_ECO_RESULTS)/6_final.sdc
+	@$(PNR_STATUS) --logs $(PNR_ECO_LOGS) 6_report
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_FROM=$(PNR_ECO_RESULTS) final-export
+
+# Sign-off files and picture
+final-export:
+	@echo "pnr: sign-off files from $(PNR_FROM)"
+	@mkdir -p $(PNR_FINAL)
+	cp $(PNR_FROM)/6_final.def $(PNR_FINAL)/sce.def
+	cp $(PNR_FROM)/6_final.odb $(PNR_FINAL)/sce.odb
+	cp $(PNR_FROM)/6_final.v $(PNR_FINAL)/sce.v
+	cp $(PNR_FROM)/6_final.sdc $(PNR_FINAL)/sce.sdc
+	test ! -f $(PNR_FROM)/6_final.spef || cp $(PNR_FROM)/6_final.spef $(PNR_FINAL)/sce.spef
+	cp $(PNR_FROM)/6_final.gds $(PNR_FINAL)/sce.gds
+	cd $(PNR_FINAL) && PNR_FINAL=$(PNR_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  $(CURDIR)/flow/views_image.tcl > $(PNR_FINAL)/image.log 2>&1 || { tail -20 $(PNR_FINAL)/image.log; exit 1; }
+	@echo "pnr: $(PNR_FINAL)/sce.def, sce.gds, sce.v and sce.png written"
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
+PNR_VIEWS = $(CURDIR)/build/sce/views
+views:
+	@test -f $(PNR_FINAL)/sce.odb || { echo "pnr: run make -f tools/pnr.mk final (or eco) first"; exit 1; }
+	@echo "pnr: hand-off views into $(PNR_VIEWS)"
+	@mkdir -p $(PNR_VIEWS)
+	grep -v set_driving_cell $(PNR_SDC) > $(PNR_VIEWS)/sce_views.sdc
+	for corner in SS TT FF; do \
+	  echo "pnr: Liberty view at $$corner"; \
+	  $(PNR_MAKE) PNR_FINAL=$(PNR_FINAL) PNR_VIEWS=$(PNR_VIEWS) SCE_VIEW_CORNER=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_liberty_$$corner run \
+	    > $(PNR_VIEWS)/liberty_$$corner.log 2>&1 || { tail -20 $(PNR_VIEWS)/liberty_$$corner.log; exit 1; }; \
+	done
+	@echo "pnr: abstract, netlist, SPEF and SDC"
+	$(PNR_MAKE) PNR_FINAL=$(PNR_FINAL) PNR_VIEWS=$(PNR_VIEWS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract run \
+	  > $(PNR_VIEWS)/abstract.log 2>&1 || { tail -20 $(PNR_VIEWS)/abstract.log; exit 1; }
+	python3 scripts/lef_outline.py $(PNR_VIEWS)/sce.lef $(PNR_FINAL)/sce.def
+	cp $(PNR_FINAL)/sce.gds $(PNR_VIEWS)/sce.gds
+	@ls -l $(PNR_VIEWS)
