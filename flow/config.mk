@@ -77,3 +77,26 @@ export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCE_CORE_CHAINS = 8
 
+# Clock tree
+# The SDC is read again after the tree, when the flow no longer exports
+# SDC_FILE, so its path is kept under a name of our own.
+export SCE_SDC_FILE := $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SCE_MACRO_CLOCK_LEAD = 50
+
+# Register cloning
+export SCE_CLONE_TCL = $(FLOW_DIR)/clone.tcl
+export SCE_CLONE_MAX_LOADS = 24
+export SCE_CLONE_RECORD = $(PROJECT_DIR)/runs/clone_record.rst
+
+# Repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -26,9 +26,25 @@ def pick(metrics, *suffixes):
     return None
 
 
+def overflow(logs, stage):
+    """Tracks over the adjusted capacity in the stage's last congestion report."""
+    reports = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(logs)))),
+                           "reports", *logs.rstrip("/").split("/")[-3:])
+    if not stage.startswith("5_1"):
+        return None
+    # The flow writes these in this order within the stage
+    names = ["congestion_post_recover_power.rpt", "congestion_post_repair_timing.rpt",
+             "congestion_post_repair_design.rpt", "congestion.rpt"]
+    found = [os.path.join(reports, name) for name in names if os.path.exists(os.path.join(reports, name))]
+    if not found:
+        return None
+    with open(found[0], errors="replace") as handle:
+        return sum(int(value) for value in re.findall(r"congestion:(\d+)", handle.read()))
+
+
 def elapsed(logs, stage):
     total = 0
-    for log in glob.glob(os.path.join(logs, f"{stage[0]}_*.log")):
+    for log in glob.glob(os.path.join(logs, f"{stage}.log")):
         with open(log, errors="replace") as handle:
             for line in handle:
                 match = re.search(r"Elapsed time: (?:(\d+):)?(\d+):([\d.]+)", line)
@@ -44,8 +60,9 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--status")
     parser.add_argument("--gate", action="store_true",
-                        help="fail unless overflow is 0 and WNS is above the floor")
+                        help="fail unless overflow is within the limit and WNS is above the floor")
     parser.add_argument("--wns-floor", type=float, default=-100.0)
+    parser.add_argument("--overflow-limit", type=int, default=0)
     args = parser.parse_args()
 
     metrics = read_metrics(args.logs, args.stage)
@@ -53,7 +70,7 @@ def main():
         "wns": pick(metrics, "timing__setup__ws"),
         "tns": pick(metrics, "timing__setup__tns"),
         "hold": pick(metrics, "timing__hold__ws"),
-        "overflow": pick(metrics, "route__overflow"),
+        "overflow": overflow(args.logs, args.stage),
         "drc": pick(metrics, "route__drc_errors"),
         "area": pick(metrics, "design__instance__area__stdcell"),
         "cells": pick(metrics, "design__instance__count__stdcell"),
@@ -64,7 +81,7 @@ def main():
         if figures["overflow"] is None or figures["wns"] is None:
             problems.append("overflow or WNS missing from the metrics")
         else:
-            if figures["overflow"] != 0:
+            if figures["overflow"] > args.overflow_limit:
                 problems.append(f"global route overflow {figures['overflow']}")
             if figures["wns"] < args.wns_floor:
                 problems.append(f"WNS {figures['wns']:.1f} ps is below the floor {args.wns_floor:.0f} ps")
