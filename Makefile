@@ -3,13 +3,15 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sce.toml
+SIGNOFF_JOBS ?= 8
+FINAL_DIR := build/sce/final
 
 # Tool rules
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all model cases ci ci-function ci-early ci-floorplan signoff
+.PHONY: all model cases ci ci-function ci-early ci-floorplan ci-layout ci-equiv signoff own-checks
 
-all: synth place
+all: eco views
 
 # Reference model and cases
 model:
@@ -18,17 +20,38 @@ model:
 cases:
 	python3 model/gen_cases.py
 
-# Bench, mutants and lock in sign-off
+# Bench, coverage, mutants and lock in sign-off
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Constraints and taps on the placed design
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_WORK)/placed.def --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PNR_WORK)/placed.def --out build/signoff/ci-early
 
 # Floorplan and scan targets on the placed design
 ci-floorplan: place
 	python3 scripts/check_floorplan.py $(PNR_WORK)/placed.def
 
-ci: model ci-function synth equiv ci-early ci-floorplan
+# Routed design: macros, supplies, routing, router rules and slack
+ci-layout: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions --out build/signoff/ci-layout
+
+# Routed netlist against the RTL
+ci-equiv: final
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/sce.v EQUIV_DIR=build/sce/equiv-final
+
+ci: model ci-function synth equiv ci-early ci-floorplan ci-layout ci-equiv
 	@echo "ci: passed"
+
+# Full sign-off from a clean build
+# The own checks run even when sign-off fails, since both lists are the
+# next work.
+signoff: all
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sce || status=1; \
+	scripts/own_checks.sh $(FINAL_DIR) || status=1; \
+	exit $$status
+
+# Own checks on the final design
+own-checks:
+	scripts/own_checks.sh $(FINAL_DIR)

@@ -58,6 +58,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export SCE_PAIR_CHANNEL = 12.0
+export SCE_PAIR_GAP = 1.08
 export MACRO_PLACE_HALO = 2 2
 
 # Taps and keep-outs

@@ -15,3 +15,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: $gate_count clock gates before the tree"
+
+# Buffer bare input ports
+# Port buffering leaves an input that drives only the first stages of
+# synchronizers in two domains (rst_ring_n) without a buffer, so one is put
+# in here, next to the pin.
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [string match clk_* [$port getName]]} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$port getBBox]
+  set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+                     [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+  set name [string map {[ _ ] {}} [$port getName]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name ${name}_input -net_name ${name}_buffered -location $location
+  puts "Clock tree: input buffer on [$port getName]"
+}
+detailed_placement

@@ -38,6 +38,11 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set pair_width [expr {2 * $bank_width + $channel}]
 
+# Keep pairs apart
+# Back-to-back banks of neighbouring pairs would abut, and the router then
+# counts their edge obstructions on M1 to M4 as spacing faults.
+set pair_gap $::env(SCE_PAIR_GAP)
+
 proc snap {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
@@ -63,19 +68,20 @@ proc place_pair {west east x y row} {
 # South row
 # Banks 9 down to 0 run west to east. The spare width between the third and
 # fourth pair is the gap for the south pins and the ring logic.
-set south_gap [expr {$die_width - 5 * $pair_width}]
+set south_gap [expr {$die_width - 5 * $pair_width - 3 * $pair_gap}]
 if {$south_gap < 14.0} {
   error "south row leaves [format %.2f $south_gap] um for the pin gap, 14 um needed"
 }
 for {set pair 0} {$pair < 5} {incr pair} {
-  set x [expr {$pair * $pair_width}]
+  set x [expr {$pair * ($pair_width + $pair_gap)}]
   if {$pair >= 3} {
-    set x [expr {$x + $south_gap}]
+    set x [expr {$x + $south_gap - $pair_gap}]
   }
   set west_bank [expr {9 - 2 * $pair}]
   place_pair [dict get $banks $west_bank] [dict get $banks [expr {$west_bank - 1}]] $x 0 south
 }
-puts "South pin gap: x [format %.2f [expr {3 * $pair_width}]] to [format %.2f [expr {3 * $pair_width + $south_gap}]]"
+set gap_start [expr {3 * $pair_width + 2 * $pair_gap}]
+puts "South pin gap: x [format %.2f $gap_start] to [format %.2f [expr {$gap_start + $south_gap}]]"
 
 # North row
 # Banks 10 to 15 run west to east, so bank 10 sits above bank 9 across the

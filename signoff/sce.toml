@@ -39,6 +39,21 @@ ports = ["scan_core_in*", "scan_core_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; functional mode holds scan_en low"
 
+# Scan ports in functional mode
+# The specification budgets them in shift only. In func they carry no
+# function, and the constraints hold them to a fifth of their clock's period.
+[[timing.port]]
+name = "scan_core_*"
+modes = ["func"]
+input_ns = [0.0, 0.135]
+output_ns = [0.0, 0.135]
+
+[[timing.port]]
+name = "scan_ring_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
 # Crossings
 [[crossing]]
 scheme = "reset"
