@@ -151,10 +151,17 @@ foreach candidate $candidates {
   if {[sce_reaches_port $net]} continue
 
   # List the loads with their places
+  # The next flop's scan input is kept apart, because the copies are threaded
+  # into the chain after the register.
   set cells {}
   set items {}
+  set scan_loads {}
   foreach leaf [sce_leaves $net 0 cells] {
     lassign $leaf iterm parity
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_loads $iterm
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       lassign [[$iterm getInst] getLocation] x y
@@ -181,6 +188,9 @@ foreach candidate $candidates {
   # Take the old fan-out tree apart
   foreach item $items {
     [lindex $item 0] disconnect
+  }
+  foreach iterm $scan_loads {
+    $iterm disconnect
   }
   set old_nets {}
   foreach cell [lsort -unique $cells] {
@@ -212,6 +222,7 @@ foreach candidate $candidates {
 
   # Drive every group from its own register
   set copies {}
+  set chain {}
   set number 0
   for {set index 0} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
@@ -227,15 +238,8 @@ foreach candidate $candidates {
           [$register findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
       }
-      # Keep the copy off the scan chain
-      # A copy on the chain's net would load the flop before it in the chain
-      # once for every copy, so its scan input takes its own data input.
-      set scan_in [$register findITerm SI]
-      if {$scan_in ne "NULL"} {
-        $scan_in disconnect
-        $scan_in connect [[$register findITerm D] getNet]
-      }
       set group_net [odb::dbNet_create $block "[$net getName]_clone$number"]
+      lappend chain [list $register $group_net]
       [$register findITerm $output_pin] connect $group_net
       $register setLocation $x $y
       $register setPlacementStatus PLACED
@@ -259,6 +263,22 @@ foreach candidate $candidates {
       }
       $iterm connect $inverted_net
     }
+  }
+  # Thread the copies into the scan chain
+  # Each copy follows its register, so that the chain still shifts through
+  # every flop, and the flop that followed the register follows the last copy.
+  set previous $net
+  foreach link $chain {
+    lassign $link register group_net
+    set scan_in [$register findITerm SI]
+    if {$scan_in ne "NULL"} {
+      $scan_in disconnect
+      $scan_in connect $previous
+      set previous $group_net
+    }
+  }
+  foreach iterm $scan_loads {
+    $iterm connect $previous
   }
   lappend ::sce_clones [list $name $output_pin $loads $slack $reason $copies]
 }

@@ -116,8 +116,17 @@ proc drive_port {port_name flop} {
       remove_idle_tie $port_net
     }
   }
+
   # Keep brackets out of new names, which parasitics readers take as bus bits
   set base [string map {[ _ ] {}} $port_name]
+
+  # Rename a shared constant net that still bears the port's name
+  # Written out as Verilog it would otherwise drive the port a second time.
+  set old_net [$block findNet $port_name]
+  if {$old_net ne "NULL"} {
+    $old_net rename "${base}_constant"
+  }
+
   set port_net [odb::dbNet_create $block "${base}_scan"]
   $port connect $port_net
   regexp {_75t_(\w+)$} [[$flop getMaster] getName] -> vt

@@ -219,7 +219,10 @@ def main():
              if component["location"] is not None}
     macros = {name: box for name, box in boxes.items() if masters[components[name]["master"]]["class"] == "BLOCK"}
     cells = {name: box for name, box in boxes.items() if name not in macros}
-    used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values()) / dbu ** 2
+    # Leave out filler and decap cells, which the routed design adds
+    counted = {name: box for name, box in boxes.items()
+               if not components[name]["master"].startswith(("FILLER", "DECAP"))}
+    used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in counted.values()) / dbu ** 2
     utilization = 100.0 * used / l_area
     target = float(settings.get("SCE_UTILIZATION", "62"))
     report.check("utilization over the L", abs(utilization - target) <= arguments.util_margin,
