@@ -474,6 +474,14 @@ out on the east edge of the lower leg, and the ring, ``clk_ring`` and scan
 ports on the south edge. The notch edges carry no pins. Signals use M1 to
 M7, and M8 and M9 carry the power grid.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the timing restructure (commit fdb0d79), with the
+outline above: a 421.20 x 280.80 um box, a 168.48 x 140.26 um notch and an
+L of 94,641 um2. Any later RTL change needs a reason from a report, a
+review or a failing test, and its commit message names that reason.
+
 Timing budgets
 --------------
 

@@ -281,7 +281,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair slew and load, then setup and hold
+# The functional constraints hold scan_en at 0, and a constant net gets no
+# slew repair, although the copies of split registers have added to its load.
+# The hold is lifted for the slew repair alone.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
