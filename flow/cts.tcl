@@ -19,8 +19,8 @@ puts "Clock tree: $gate_count clock gates before the tree"
 # Buffer bare input ports
 # Port buffering leaves an input that drives only the first stages of
 # synchronizers in two domains (rst_ring_n) without a buffer, so one is put
-# in here, next to the pin. Later repair would take it out again as idle,
-# so it is kept from changes.
+# in here, next to the pin. Later repair would take a reset's buffer out
+# again as idle, so those are kept from changes.
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
   set net [$port getNet]
@@ -38,7 +38,9 @@ foreach port [$block getBTerms] {
   set name [string map {[ _ ] {}} [$port getName]]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name ${name}_input -net_name ${name}_buffered -location $location
-  set_dont_touch [get_cells ${name}_input*]
+  if {[string match rst_* $name]} {
+    set_dont_touch [get_cells ${name}_input*]
+  }
   puts "Clock tree: input buffer on [$port getName]"
 }
 detailed_placement

@@ -52,19 +52,17 @@ proc eco_snapshot {block} {
   return $cells
 }
 
-# Stop where nothing misses
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-if {$setup_before >= $setup_margin && $hold_before >= 0} {
-  puts "ECO: nothing to repair, the routed database is written unchanged"
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
 # Repair on the routed database
 remove_fillers
 set before [eco_snapshot $block]
 global_route -start_incremental
+
+# Repair scan_en slew with its hold lifted, then timing
+# The functional constraints hold scan_en at 0, which leaves its net out of
+# slew repair, and sign-off reads the slew at its test-enable pins.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper
 detailed_placement
 set after [eco_snapshot $block]
