@@ -56,9 +56,74 @@ something.
      - 43
      -
      - 8,827
+   * - 5
+     - 074fc61
+     - routed, ECO
+     - +15.2
+     - 0
+     - +10.5
+     - 1
+     - 0
+     - 9,359
+   * - 6
+     - b03ce8c
+     - sign-off (run-4 design)
+     - −25
+     - −2,195
+     - +7.1
+     -
+     - 0
+     - 8,553
+   * - 7
+     - 074fc61
+     - sign-off (run-5 design), stopped before DRC
+     - met
+     -
+     - met
+     -
+     -
+     - 9,359
+   * - 8
+     - 9ac51c5
+     - routed, ECO
+     - +6.9
+     - 0
+     - +10.6
+     - 1
+     - 0
+     - 9,619
+   * - 9
+     - f9e1599
+     - routed, ECO
+     - +0.8
+     - 0
+     - +10.1
+     - 3
+     - 0
+     - 9,722
+   * - 10
+     - f9e1599
+     - sign-off (run-9 design), stopped after electrical
+     -
+     -
+     -
+     -
+     -
+     - 9,722
+   * - 11
+     - bfe8584
+     - routed, ECO
+     - +8.2
+     - 0
+     - +10.2
+     - 3
+     - 0
+     - 9,709
 
 Records:
 
 - ``run_001_first_synthesis.rst``: cell count, sizing decision, long paths
 - ``run_002_first_placement.rst``: scan stitch fault, pin and macro check
 - ``run_004_first_clock_tree.rst``: clock tree depth and the long path groups
+- ``run_006_signoff_trial.rst``: the first whole sign-off and its fixes
+- ``run_008_scan_copies_and_slew.rst``: register copies on the scan chain, scan_en slew, overflow gate
