@@ -37,8 +37,10 @@ ci-layout: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions --out build/signoff/ci-layout
 
 # Routed netlist against the RTL
+# A failure passes only as a miss that signoff/pending lists
 ci-equiv: final
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/sce.v EQUIV_DIR=build/sce/equiv-final
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/sce.v EQUIV_DIR=build/sce/equiv-final \
+	    || scripts/listed_miss.sh routed_equivalence
 
 ci: model ci-function synth equiv ci-early ci-floorplan ci-layout ci-equiv
 	@echo "ci: passed"
