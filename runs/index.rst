@@ -119,6 +119,15 @@ something.
      - 3
      - 0
      - 9,709
+   * - 12
+     - bfe8584
+     - sign-off (run-11 design)
+     - +22.9
+     - 0
+     - +9.9
+     - 3
+     - 0
+     - 9,592
 
 Records:
 
@@ -127,3 +136,6 @@ Records:
 - ``run_004_first_clock_tree.rst``: clock tree depth and the long path groups
 - ``run_006_signoff_trial.rst``: the first whole sign-off and its fixes
 - ``run_008_scan_copies_and_slew.rst``: register copies on the scan chain, scan_en slew, overflow gate
+- ``run_012_final_signoff.rst``: sign-off of the last routed design
+- ``clone_record.rst``: every register split by the cloning stage
+- ``stage_slack.rst``: the per-stage slack table of the last routed design
