@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below gives the failing
 case, its severity, the fix now in the specification and the bench run or
 flow run that covers it. Findings R1 to R6 come from the first review of
-the plan, R7 to R10 from a second reading of it, and R11 from working the
-row-buffer schedule through while the specification was written.
+the plan, R7 to R10 from a second reading of it, and R11 and R12 from
+working the row-buffer schedule through while the specification and the
+RTL were written.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ row-buffer schedule through while the specification was written.
    * - R3
      - Words for the next sweep were read early, so an input gap before that sweep stretched the output latency past 12 cycles and made it vary.
      - high
-     - Every read of a sweep is issued at a fixed distance from the sweep's start, and the sweep is fixed five cycles ahead.
+     - Every read of a sweep is issued at a fixed distance from the sweep's start, and the sweep is fixed six cycles ahead.
      - bench run ``stalls``, latency bench on RTL and on the routed netlist
    * - R4
      - A commit made while the staged set was held for an exchange was deferred, and a later ring write overtook it, so a frame ran on a configuration that no commit produced.
@@ -72,3 +73,8 @@ row-buffer schedule through while the specification was written.
      - medium
      - Rows take consecutive slots and slot q lives in SRAM q mod 2, so consecutive sweeps always read different SRAMs. The writer shares the reader's SRAM through its holding register.
      - bench runs ``workload`` and ``stalls`` (offsets of both signs and every word position)
+   * - R12
+     - With one two-word window, a sweep that starts 32 cycles after the previous one reads its first word into the window slot that the previous sweep's last group still needs.
+     - high
+     - Each row SRAM has its own two-word window. Consecutive sweeps always read different SRAMs, so they never share a window.
+     - bench runs ``workload`` and ``stalls`` (back-to-back sweeps), latency bench
