@@ -32,13 +32,13 @@ ci-early: place
 ci-floorplan: place
 	python3 scripts/check_floorplan.py $(PNR_WORK)/placed.def
 
-# Routed design: macros, supplies, routing, router rules and slack
-ci-layout: final
+# Routed design after the ECO round: macros, supplies, routing and slack
+ci-layout: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions --out build/signoff/ci-layout
 
 # Routed netlist against the RTL
 # A failure passes only as a miss that signoff/pending lists
-ci-equiv: final
+ci-equiv: eco
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/sce.v EQUIV_DIR=build/sce/equiv-final \
 	    || scripts/listed_miss.sh routed_equivalence
 
