@@ -139,3 +139,9 @@ Records:
 - ``run_012_final_signoff.rst``: sign-off of the last routed design
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
+
+The test command (``bash .ci/run``, with an empty HOME) ran from a fresh
+clone of commit 14f5429 in 46 minutes and passed. It rebuilt the flow
+to the same figures as run 11 (ECO WNS +8.1 ps in the flow's report, no
+router marker), and the routed equivalence step passed only as the miss
+that ``signoff/pending`` lists.
