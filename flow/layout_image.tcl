@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,14 +8,14 @@ foreach vt {R L SL} {
 foreach memory {fakeram7_256x256 fakeram7_64x256 fakeram_256x64} {
   read_lef $platform/lef/$memory.lef
 }
-read_def $::env(PNR_WORK)/placed.def
+read_def $::env(SCE_IMAGE_DEF)
 
-# Drop the grid in this session to show cells, macros and pins
-# The display controls have no effect without a window, and the dense rails
-# hide every cell.
+# Drop the supply wires in this session
+# Without a window the display controls have no effect, and the rails and
+# the M8 and M9 straps would hide the cells and the signal routing.
 foreach net [[ord::get_db_block] getNets] {
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -resolution 0.1 $::env(PNR_WORK)/placed.png
+save_image -resolution $::env(SCE_IMAGE_RESOLUTION) $::env(SCE_IMAGE_PNG)
