@@ -83,7 +83,8 @@ placed-image:
 	@echo "pnr: writing placed DEF and picture"
 	cd $(PNR_WORK) && PNR_WORK=$(PNR_WORK) $(PNR_EXE) -exit -no_init $(CURDIR)/flow/write_def.tcl \
 	  > $(PNR_WORK)/write_def.log 2>&1 || { tail -20 $(PNR_WORK)/write_def.log; exit 1; }
-	cd $(PNR_WORK) && PNR_WORK=$(PNR_WORK) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/placed_image.tcl \
+	cd $(PNR_WORK) && SCE_IMAGE_DEF=$(PNR_WORK)/placed.def SCE_IMAGE_PNG=$(PNR_WORK)/placed.png SCE_IMAGE_RESOLUTION=0.1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/layout_image.tcl \
 	  > $(PNR_WORK)/placed_image.log 2>&1 || { tail -20 $(PNR_WORK)/placed_image.log; exit 1; }
 	@echo "pnr: picture in $(PNR_WORK)/placed.png"
 
@@ -166,8 +167,8 @@ final-export:
 	cp $(PNR_FROM)/6_final.sdc $(PNR_FINAL)/sce.sdc
 	test ! -f $(PNR_FROM)/6_final.spef || cp $(PNR_FROM)/6_final.spef $(PNR_FINAL)/sce.spef
 	cp $(PNR_FROM)/6_final.gds $(PNR_FINAL)/sce.gds
-	cd $(PNR_FINAL) && PNR_FINAL=$(PNR_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
-	  $(CURDIR)/flow/views_image.tcl > $(PNR_FINAL)/image.log 2>&1 || { tail -20 $(PNR_FINAL)/image.log; exit 1; }
+	cd $(PNR_FINAL) && SCE_IMAGE_DEF=$(PNR_FINAL)/sce.def SCE_IMAGE_PNG=$(PNR_FINAL)/sce.png SCE_IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/layout_image.tcl > $(PNR_FINAL)/image.log 2>&1 || { tail -20 $(PNR_FINAL)/image.log; exit 1; }
 	@echo "pnr: $(PNR_FINAL)/sce.def, sce.gds, sce.v and sce.png written"
 
 # Hand-off views
