@@ -47,7 +47,7 @@ PNR_STAGES = \
   floorplan:2_1_floorplan.odb:flow/scan_swap.tcl \
   macros:2_2_floorplan_macro.odb:flow/macros.tcl \
   tapcell:2_3_floorplan_tapcell.odb:flow/tapcell.tcl \
-  pdn:2_4_floorplan_pdn.odb:flow/pdn.tcl \
+  pdn:2_4_floorplan_pdn.odb:flow/pdn.tcl,flow/pdn_edges.tcl \
   pins:3_2_place_iop.odb:flow/pins.tcl \
   stitch:3_3_place_gp.odb:flow/scan_stitch.tcl,flow/mouths.tcl,flow/mouths_clear.tcl \
   cts:4_1_cts.odb:flow/cts.tcl,flow/post_cts.tcl,flow/clone.tcl \
