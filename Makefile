@@ -30,13 +30,9 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PNR_WORK)/placed.def --out build/signoff/ci-early
 
 # Floorplan and scan targets on the placed design
-# The supply pins that the memory grids leave at the die edges are a listed
-# miss, and the step fails on any other item.
 ci-floorplan: place
 	python3 scripts/check_floorplan.py $(PNR_WORK)/placed.def | tee $(PNR_WORK)/floorplan_check.log; \
-	status=$${PIPESTATUS[0]}; \
-	[ $$status -eq 0 ] || scripts/listed_miss.sh floorplan_supply_pins $(PNR_WORK)/floorplan_check.log \
-	    'FAIL pin sides and layers: VDD on M6, VSS on M6'
+	exit $${PIPESTATUS[0]}
 
 # Routed design after the ECO round: macros, supplies, routing and slack
 ci-layout: eco

@@ -331,9 +331,9 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. Connect the top's grid to the
-block's M9 straps. The abstract also shows the block's M1 and M2 rails and
-its M6 strap ends at the west and east edges as supply pins, but the top
-needs none of them.
+block's M9 straps, the block's only supply pins. The M6 and M8 straps end
+0.1 um inside the west and east edges; the M1 and M2 rails run to the row
+ends at the edges and are not pins.
 
 Over the memories the grid has straps of its own: M5 at 4.32 um, M6 at
 5.4 um and M7 at 10.8 um, joined to the core's M8.
@@ -394,7 +394,5 @@ with its figure and cause.
      - 32.7 ps at SS and 40.3 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers; the functional port registers lie within 16 ps, and the scan chains' end flops set the spread
    * - Global route overflow
      - 2 single-track edges over at global route above bank 3's west end, cleared by detailed routing
-   * - Supply pins at the die edges
-     - the memory grids' M6 straps end in supply pins at the west and east edges
    * - Timing of ``scan_en``
      - held by case analysis in both modes, so its paths to the SE pins are not timed; keep its transitions at least one shift period away from the capture edges

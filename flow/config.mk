@@ -58,6 +58,7 @@ export SCE_MIN_ROW_WIDTH = 14.0
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_edges.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
