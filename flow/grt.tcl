@@ -88,3 +88,168 @@ for {set step 0} {$step <= 6} {incr step} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# Move the chain ends into the port registers' clock window
+# A chain's first and last flops are port registers of the scan ports, and
+# the port register skew counts them. Run 17's chain ends were clocked up to
+# 17 ps before the earliest functional port register. Arrivals are read
+# here, after the memory lead is set on global routes, since the lead's
+# delay buffers move the registers that share the memory gate's clock net.
+# An end flop outside the window trades places with the nearest flop of its
+# chain, at least two places away, that lies 2 ps inside it, which leaves
+# room for routing: the two flops swap their scan inputs, and the flops
+# after them swap theirs.
+proc sce_late_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# The scan input that a flop's output reaches, through repeaters, or the
+# input of the buffer that drives the given port
+proc sce_scan_successor {flop port_driver} {
+  set pending [list [[$flop findITerm QN] getNet]]
+  set found {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {$inst eq $port_driver} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc sce_chain_order {chain} {
+  set block [ord::get_db_block]
+  set in_net [[$block findBTerm "scan_core_in\[$chain\]"] getNet]
+  set out_net [[$block findBTerm "scan_core_out\[$chain\]"] getNet]
+  set port_driver [[lindex [lmap i [$out_net getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getInst]
+
+  # The first flop's scan input hangs on the port net, through repeaters
+  set pending [list $in_net]
+  set first {}
+  while {[llength $pending] && ![llength $first]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        set first $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  if {$first eq {}} {
+    error "chain $chain: no flop on scan_core_in\[$chain\]"
+  }
+
+  # Each entry is {flop, its scan input, the input that its output feeds}
+  set order {}
+  set input $first
+  while {1} {
+    set flop [$input getInst]
+    set next [sce_scan_successor $flop $port_driver]
+    if {[llength $next] != 1} {
+      error "chain $chain: [$flop getName] feeds [llength $next] scan inputs"
+    }
+    lappend order [list $flop $input [lindex $next 0]]
+    if {[[lindex $next 0] getInst] eq $port_driver} break
+    set input [lindex $next 0]
+    if {[llength $order] > 100000} {
+      error "chain $chain does not end"
+    }
+  }
+  return $order
+}
+
+proc sce_swap_chain_places {order i j} {
+  lassign [lindex $order $i] flop_i in_i succ_i
+  lassign [lindex $order $j] flop_j in_j succ_j
+  set net_in_i [$in_i getNet]
+  set net_in_j [$in_j getNet]
+  set net_out_i [$succ_i getNet]
+  set net_out_j [$succ_j getNet]
+  foreach iterm [list $in_i $in_j $succ_i $succ_j] {
+    $iterm disconnect
+  }
+  $in_i connect $net_in_j
+  $in_j connect $net_in_i
+  $succ_i connect $net_out_j
+  $succ_j connect $net_out_i
+}
+
+set functional_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+                         {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en|scan_.*)(\[\d+\])?$}]
+set functional_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] \
+                          {^scan_.*(\[\d+\])?$}]
+set core_registers [dict create]
+foreach register [all_registers -clock [get_clocks clk_core] -edge_triggered] {
+  dict set core_registers [get_full_name $register] 1
+}
+set port_arrivals {}
+foreach cell [concat [get_fanout -from [get_ports $functional_inputs] -endpoints_only -only_cells] \
+                [get_fanin -to [get_ports $functional_outputs] -startpoints_only -only_cells]] {
+  if {[dict exists $core_registers [get_full_name $cell]]} {
+    lappend port_arrivals [get_property [get_pins -of_objects $cell -filter "is_register_clock"] arrival_max_rise]
+  }
+}
+if {![llength $port_arrivals]} {
+  error "no functional clk_core port register found"
+}
+set window_low [tcl::mathfunc::min {*}$port_arrivals]
+set window_high [tcl::mathfunc::max {*}$port_arrivals]
+puts [format "Scan chain ends: %d functional port registers, window %.1f to %.1f ps" \
+        [llength $port_arrivals] $window_low $window_high]
+set moved 0
+for {set chain 0} {$chain < $::env(SCE_CORE_CHAINS)} {incr chain} {
+  set order [sce_chain_order $chain]
+  set last [expr {[llength $order] - 1}]
+  foreach {end step} [list 0 1 $last -1] {
+    set flop [lindex $order $end 0]
+    set arrival [sce_late_arrival [$flop findITerm CLK]]
+    if {$arrival >= $window_low && $arrival <= $window_high} continue
+    if {[string match *sync_s* [$flop getName]]} {
+      puts [format "Scan chain %d: %s (%.1f ps) is a synchronizer stage and stays" $chain [$flop getName] $arrival]
+      continue
+    }
+    set partner -1
+    for {set place [expr {$end + 2 * $step}]} {abs($place - $end) <= 400 && $place > 0 && $place < $last} {incr place $step} {
+      set candidate [lindex $order $place 0]
+      if {[string match *sync_s* [$candidate getName]]} continue
+      set candidate_arrival [sce_late_arrival [$candidate findITerm CLK]]
+      if {$candidate_arrival >= $window_low + 2.0 && $candidate_arrival <= $window_high - 2.0} {
+        set partner $place
+        break
+      }
+    }
+    if {$partner < 0} {
+      puts [format "Scan chain %d: %s (%.1f ps) stays, no flop within 400 places lies 2 ps inside the window" \
+              $chain [$flop getName] $arrival]
+      continue
+    }
+    sce_swap_chain_places $order [expr {min($end, $partner)}] [expr {max($end, $partner)}]
+    puts [format "Scan chain %d: %s (%.1f ps) trades places with %s (%.1f ps)" $chain [$flop getName] $arrival \
+            [[lindex $order $partner 0] getName] [sce_late_arrival [[lindex $order $partner 0] findITerm CLK]]]
+    incr moved
+    set order [sce_chain_order $chain]
+  }
+  puts "Scan chain $chain: [llength $order] flops traced after the ends were checked"
+}
+puts "Scan chain ends: $moved end flops moved"
