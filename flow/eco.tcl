@@ -57,10 +57,34 @@ remove_fillers
 set before [eco_snapshot $block]
 global_route -start_incremental
 
+# Upsize scan flops whose output slew is over the repair limit
+# Scan flops are barred from the flow's choice of cells, so repair can't
+# resize one, and it estimates wires from their routes, not from the
+# extraction read above: run 17's long scan hop read 0.342 ns at sign-off
+# and under 0.2 ns in repair. Each scan flop whose output reads over the
+# limit less the 15% margin in the extraction gets the next drive strength
+# of its own Vt; the placer then makes room for it.
+set slew_limit [expr {[sta::max_slew_check_limit] * 0.85}]
+set upsized 0
+foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+  set pin [get_pins -of_objects $cell -filter "direction == output"]
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_limit} continue
+  set master [get_property $cell ref_name]
+  if {![regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt] || $drive >= 4} {
+    puts "ECO: [get_full_name $pin] at [format %.1f $slew] ps with no larger scan flop"
+    continue
+  }
+  set larger SDFHx[expr {$drive + 1}]_ASAP7_75t_$vt
+  replace_cell $cell $larger
+  puts "ECO: [get_full_name $cell] $master to $larger, output slew [format %.1f $slew] ps"
+  incr upsized
+}
+puts "ECO: $upsized scan flops upsized for output slew over [format %.1f $slew_limit] ps"
+
 # Repair slew and load, then timing
 # Sign-off's extraction reads more slew than the flow's on long wires, so
-# the round repairs against a limit 15% tighter. The one scan hop that
-# sign-off still reads over the limit stays under it in the flow's figures.
+# the round repairs against a limit 15% tighter.
 set ::env(SLEW_MARGIN) 15
 repair_design_helper
 repair_timing_helper
@@ -92,6 +116,22 @@ foreach name [lsort -unique $touched] {
 puts "ECO: [dict size $after] cells, $ripped nets ripped up"
 global_route -end_incremental
 
+# Route every net again from its guide
+# Routed around the wires left in place, the changed nets kept 20 to 30
+# shorts at pair 3's channel mouth in run 21 after ten minutes, in two
+# placements. The flow's own detailed route, from the guides alone, routes
+# the block clean, so every signal net's wire is taken off first.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared nets taken off, routed again from their guides"
+
 # Route and fill again
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
@@ -102,6 +142,42 @@ check_placement -verbose
 # Time the result
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 eco_report after
+
+# Speed up the memory read paths by threshold voltage
+# The memories have typical views only, and on the paths that they launch
+# this extraction read setup up to 31 ps better than sign-off's (run 21:
+# +7.2 ps here, -24.1 ps in sign-off, from bank 0's read data through the
+# first read-mux level into compound_s3). A repair with a 30 ps setup
+# margin before routing left the router with 1,164 violations, so the
+# routed cells on memory-launched paths within 35 ps take the fastest Vt
+# of their own footprint instead, which keeps every wire. A cell whose
+# output has less than 20 ps of hold slack keeps its Vt.
+set vt_margin 35.0
+set hold_guard 20.0
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set swapped 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  foreach path_end [find_timing_paths -from $memories -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $vt_margin -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[llength $cell] != 1} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
+      if {[get_property [get_lib_cells -quiet */${base}_ASAP7_75t_SL] name] eq ""} continue
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold < $hold_guard} continue
+      replace_cell $cell ${base}_ASAP7_75t_SL
+      incr changed
+    }
+  }
+  incr swapped $changed
+  puts [format "ECO: Vt pass %d, %d cells to SLVT" $pass $changed]
+  if {$changed == 0} break
+}
+lassign [eco_report "after the Vt passes"] setup_after hold_after
 puts "ECO: router violations [detailed_route_num_drvs]"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
