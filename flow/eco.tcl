@@ -9,6 +9,19 @@ set ::clock_tree_built 1
 source $::env(SCE_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Extract the routed wires
+# The timer reads the extraction only through a SPEF file: run 21's round
+# timed the block without wire parasitics after extract_parasitics alone
+# (+7.2 ps where the flow's final report and sign-off read -10.3 and
+# -24.1 ps), so its slew and slack checks saw no wires.
+define_process_corner -ext_model_index 0 X
+proc eco_extract {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_0_eco_$label.spef
+  write_spef $spef
+  read_spef $spef
+}
+
 # Read parasitics
 # Sign-off's own extraction of each corner is read where it is given, and
 # the flow's extraction otherwise.
@@ -19,7 +32,7 @@ if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_d
   }
   puts "ECO: parasitics from $spef_dir"
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  eco_extract before
   puts "ECO: parasitics from the flow's extraction"
 }
 
@@ -140,18 +153,18 @@ global_connect
 check_placement -verbose
 
 # Time the result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_extract after
 eco_report after
 
 # Speed up the memory read paths by threshold voltage
 # The memories have typical views only, and on the paths that they launch
-# this extraction read setup up to 31 ps better than sign-off's (run 21:
-# +7.2 ps here, -24.1 ps in sign-off, from bank 0's read data through the
-# first read-mux level into compound_s3). A repair with a 30 ps setup
-# margin before routing left the router with 1,164 violations, so the
-# routed cells on memory-launched paths within 35 ps take the fastest Vt
-# of their own footprint instead, which keeps every wire. A cell whose
-# output has less than 20 ps of hold slack keeps its Vt.
+# sign-off's extraction read setup 14 ps worse than the flow's (run 21:
+# -10.3 ps in the flow's final report, -24.1 ps in sign-off, from bank 0's
+# read data through the first read-mux level into compound_s3). A repair
+# with a 30 ps setup margin before routing left the router with 1,164
+# violations, so the routed cells on memory-launched paths within 35 ps
+# take the fastest Vt of their own footprint instead, which keeps every
+# wire. A cell whose output has less than 20 ps of hold slack keeps its Vt.
 set vt_margin 35.0
 set hold_guard 20.0
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
