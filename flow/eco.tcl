@@ -97,8 +97,14 @@ puts "ECO: $upsized scan flops upsized for output slew over [format %.1f $slew_l
 
 # Repair slew and load, then timing
 # Sign-off's extraction reads more slew than the flow's on long wires, so
-# the round repairs against a limit 15% tighter.
+# the round repairs against a limit 15% tighter. The repair times on
+# placement estimates: on the extraction, run 21's repair changed cells a
+# few at a time, stopped at -21.8 ps on the bank write data pins and put
+# in 2,192 hold buffers, while on estimates it sizes the cells together
+# and sign-off read those pins as met (run 21, -24.1 ps left only on the
+# memory read paths, which the Vt step below takes).
 set ::env(SLEW_MARGIN) 15
+estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement
