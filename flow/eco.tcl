@@ -185,7 +185,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {[llength $cell] != 1} continue
       set master [get_property $cell ref_name]
       if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
-      if {[get_property [get_lib_cells -quiet */${base}_ASAP7_75t_SL] name] eq ""} continue
+      if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} continue
       set hold [get_property $pin slack_min]
       if {$hold eq "" || $hold < $hold_guard} continue
       replace_cell $cell ${base}_ASAP7_75t_SL
