@@ -3,8 +3,8 @@ Cusimanse-SCE integration notes
 
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
-below are taken from the routed design of run 17 (flow of commit d88a3a3,
-ECO round of a6e8c00), which the clean build of run 18 rebuilds. The ports and the register ring are specified in the Cusimanse-SCE
+below are taken from the routed design of run 21 (flow of commit 1b6bc09,
+ECO round of 0b786ea), which the clean build of run 22 rebuilds. The ports and the register ring are specified in the Cusimanse-SCE
 interface specification, and the function in the Cusimanse-SCE
 specification.
 
@@ -74,8 +74,9 @@ layers with the final layout, and checks that the notch is open on M1 to
 M7. It then times each Liberty model under a wrapper, and compares the
 setup and hold slack through 34 port figures (``si_*``, ``frame_start``,
 ``co_*`` and ``ring_*``) with the routed block at the same corner and with
-the same constraints. The tolerance is 2 ps, and the views of run 17 pass
-it at every corner.
+the same constraints. The tolerance is 2 ps; run 22's own checks ran it
+on the views of run 21, and every port figure agreed within 0.7 ps at
+SS, TT and FF.
 
 Pins
 ----
@@ -184,9 +185,9 @@ Clocks
 other. Both run at 10 ns in scan shift. Port budgets count from the mean
 clock arrival at the block's registers, so balance the top's clock to the
 insertion delays below, which the Liberty models also carry. The figures
-are measured on the routed design of run 17 with its parasitics, midway
+are measured on the routed design of run 21 with its parasitics, midway
 between early and late, and are the same in both modes. The memories'
-clocks lead the registers' by 74.9 ps at SS, 54.7 ps at TT and 42.7 ps
+clocks lead the registers' by 70.2 ps at SS, 50.1 ps at TT and 38.0 ps
 at FF.
 
 .. list-table::
@@ -201,38 +202,38 @@ at FF.
      - Mean at the memories
    * - ``clk_core``
      - SS
-     - 451.1 ps
-     - 472.8 ps
-     - 43.2 ps
-     - 376.2 ps
+     - 461.6 ps
+     - 488.8 ps
+     - 49.5 ps
+     - 391.4 ps
    * - ``clk_core``
      - TT
-     - 342.5 ps
-     - 360.2 ps
-     - 35.8 ps
-     - 287.9 ps
+     - 352.1 ps
+     - 374.2 ps
+     - 41.7 ps
+     - 302.0 ps
    * - ``clk_core``
      - FF
-     - 283.4 ps
-     - 298.5 ps
-     - 43.4 ps
-     - 240.7 ps
+     - 292.4 ps
+     - 313.6 ps
+     - 53.0 ps
+     - 254.4 ps
    * - ``clk_ring``
      - SS
-     - 255.8 ps
-     - 260.8 ps
-     - 11.5 ps
+     - 257.8 ps
+     - 263.0 ps
+     - 12.0 ps
      - 
    * - ``clk_ring``
      - TT
-     - 195.9 ps
-     - 201.4 ps
+     - 197.8 ps
+     - 203.4 ps
      - 11.4 ps
      - 
    * - ``clk_ring``
      - FF
-     - 164.2 ps
-     - 170.1 ps
+     - 166.2 ps
+     - 172.0 ps
      - 15.0 ps
      - 
 
@@ -386,13 +387,13 @@ with its figure and cause.
 
    * - Item
      - State
-   * - Slew on one scan hop
-     - 3 pins read up to 0.342 ns at SS against 0.32 ns, where a weak scan flop drives a functional load and a far scan input
    * - Stage slack band
-     - 230.9 ps against 100 ps, from the write-gather registers, which carry no logic
+     - 251.3 ps against 100 ps, from the write-gather registers, which carry no logic, and the read select
    * - Port register skew
-     - 32.7 ps at SS and 40.3 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers; the functional port registers lie within 16 ps, and the scan chains' end flops set the spread
+     - 22.1 ps at SS, 39.5 ps at TT and 50.2 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers; the scan chains' end flops lie inside the functional window, and at TT and FF the free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
+   * - Memory clock-pin slew
+     - 68.7 ps at SS against 60 ps (58.6 ps at TT)
    * - Global route overflow
-     - 2 single-track edges over at global route above bank 3's west end, cleared by detailed routing
+     - 1 or 2 single-track edges over at global route above bank 3's west end, cleared by detailed routing
    * - Timing of ``scan_en``
      - held by case analysis in both modes, so its paths to the SE pins are not timed; keep its transitions at least one shift period away from the capture edges

@@ -200,6 +200,33 @@ something.
      -
      -
      -
+   * - 21
+     - 1b6bc09 (flow), 0b786ea (ECO round)
+     - routed, ECO; sign-off --only layout and timing groups on an earlier ECO round
+     - +9.8
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 10,662
+   * - 22
+     - 1af9cf4
+     - make signoff from a clean checkout: flow, views, sign-off with --record, own checks
+     - +3.0
+     - 0
+     - +2.4
+     - 1
+     - 0
+     - 10,662
+   * - 23
+     - 1af9cf4
+     - sign-off --release on the run-22 build
+     - +3.0
+     - 0
+     - +2.4
+     - 1
+     - 0
+     - 10,662
 
 Records:
 
@@ -217,6 +244,8 @@ Records:
 - ``run_013_stage_band.rst``: the stage slack band
 - ``run_013_overflow.rst``: global-route overflow and the channel mouths
 - ``run_018_clean_signoff.rst``: make signoff from a clean checkout, and the release run
+- ``run_021_closure.rst``: scan hop slew, supply pins, chain ends and the ECO round
+- ``run_022_clean_signoff.rst``: make signoff from a clean checkout, and the release run
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 

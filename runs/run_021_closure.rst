@@ -57,21 +57,47 @@ At SS the spread fell from 32.7 to 22.1 ps. At TT (39.5 ps) and FF
 (50.2 ps) it did not: there the functional port registers themselves
 spread, the free-running branch (``u_rowbuf.input_valid``, ``si_ready``,
 ``frame_start_in``) running 50 ps ahead of the output registers behind
-the engine clock gate at FF. The item stays open.
+the engine clock gate at FF. The tree mixes buffers of three threshold
+voltages (BUFx4 and BUFx5 in RVT on the free-running branch, BUFx24 in
+LVT and SLVT behind the gate), whose delays scale differently from SS to
+FF. A trial from commit 5095968 gave the tree builder SLVT buffers only
+(``-buf_list``): the tree stage read +14.3 ps, but global routing ended
+at -12.9 ps of setup and -31.3 ps of hold, its repair left 1,071 tracks
+of overflow, and the route gate stopped the run, so the trial was not
+taken further. The item stays open after three attempts (a clock trim in
+run 16's ECO round, the chain ends, the SLVT tree).
 
 ECO round
 ---------
 
-On run 21's first placement the ECO round's detailed routing did not
-converge: the repair sized 16,471 cells, ripped up 10,540 nets and the
-incremental route kept 20 to 30 shorts at pair 3's channel mouth after
-ten minutes, on two placements. A repair held to few-cell steps left the
-route's -139.5 ps (final report) unrepaired. The round now takes every
-signal wire off after its repair and routes the block again from the
-guides, as the flow's own detailed route does: zero violations, about
-15 minutes.
+Three faults of the ECO round came out on run 21:
 
-Sign-off then read -24.1 ps of setup at SS on three bank read paths
-(bank 0's ``rd_out`` through the first read-mux level into
-``compound_s3``), where the ECO round's own extraction read +7.2 ps, so
-setup is repaired with a margin of 30 ps.
+- Its timing had no wire parasitics. The timer reads an extraction only
+  through a SPEF file, and the round called extract_parasitics alone, so
+  its before and after figures (+7.2 ps) and its slew checks saw no wires;
+  the flow's final report, which writes and reads the SPEF, read -10.3 ps,
+  and sign-off -24.1 ps. The round now writes and reads a SPEF.
+- Its repair had timed on placement estimates all along (repair_design
+  takes them when no parasitics are read). Given the extraction, the
+  repair changed cells a few at a time, stopped at -21.8 ps on the bank
+  write data pins and put in 2,192 hold buffers; on estimates it sizes
+  the cells together (16,416 on run 21) and sign-off read those pins as
+  met. The estimates are now taken explicitly before the repair.
+- Its incremental detailed route did not converge on run 21's
+  placements: after the repair had ripped up about 10,000 nets, 20 to 30
+  shorts stayed at pair 3's channel mouth after ten minutes, twice. A
+  repair held to few-cell steps changed nothing on the estimates, and a
+  30 ps setup margin left 1,164 router violations. The round now takes
+  every signal wire off after its repair and routes the block again from
+  the guides, as the flow's own detailed route does: zero violations in
+  about 15 minutes.
+
+The remaining setup miss lay on the memory read paths (bank 0's read data
+through the first read-mux level into ``compound_s3``), which the sizing
+had slowed: -10.3 ps in the flow, -24.1 ps in sign-off, whose extraction
+reads those paths 14 ps worse. After routing, the cells on memory-launched
+paths within 35 ps of the limit now take the fastest Vt of their own
+footprint, which keeps every wire; a cell whose output has less than 20 ps
+of hold slack keeps its Vt. With sign-off's SS libraries on the flow's
+extraction of run 21, that swapped 25 cells and took the worst read path
+from -10.3 to +17.0 ps.
