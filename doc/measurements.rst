@@ -31,7 +31,13 @@ as failures.
      - all stages within a 100 ps band
    * - ``scripts/measure_clocks.tcl``
      - skew, insertion delay and clock slew
-     - 30 ps port-register skew, 60 ps clock-pin slew at TT, Liberty limits
+     - 30 ps port-register skew, 60 ps clock-pin slew at TT and at the memory clock pins at SS, Liberty limits
+   * - ``scripts/check_route_overflow.py``
+     - overflowed edges after global routing, from the flow's stage status
+     - none
+   * - ``scripts/check_scan_en_timed.py``
+     - ``scan_en`` timed to the SE pins in shift mode
+     - no constant or false path on ``scan_en`` in the shift constraints
    * - ``scripts/scan_shift/``
      - every scan chain shifts a pattern intact
      - no wrong bit, every scan flop on a chain
@@ -185,7 +191,8 @@ Figure                                Meaning
 ===================================== ===================================================
 
 The script fails when the port-register skew of a clock is over 30 ps, when
-a register or memory clock pin has more than 60 ps of slew at TT, or when
+a register or memory clock pin has more than 60 ps of slew at TT, when a
+memory clock pin has more than 60 ps at SS, or when
 any pin of a tree is over the maximum transition that the timer applies to
 it (its Liberty view's, or a tighter one from the constraints), as the
 timer's own violator report gives it. Port registers are found through the

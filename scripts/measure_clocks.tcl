@@ -193,7 +193,8 @@ foreach clock {clk_core clk_ring} {
 }
 
 # Check the slew at every pin of the trees
-# Register and memory clock pins are held to the clock-pin limit at TT, and
+# Register and memory clock pins are held to the clock-pin limit at TT, the
+# memory clock pins also at SS, where their tree is built to meet it, and
 # every pin to the limit of its own Liberty view, which only the timer's
 # violator report gives.
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
@@ -224,7 +225,8 @@ foreach pin $tree_pins {
     set limit ""
     if {$clock_pin} {
         set worst_clock_pin [expr {max($worst_clock_pin, $slew)}]
-        if {$corner eq "TT" && $slew > $clock_pin_slew_limit} {
+        set memory_pin [expr {[lsearch -exact $macros [get_property [get_property $pin instance] ref_name]] >= 0}]
+        if {($corner eq "TT" || ($corner eq "SS" && $memory_pin)) && $slew > $clock_pin_slew_limit} {
             set limit $clock_pin_slew_limit
         }
     }

@@ -15,6 +15,8 @@ check() {
 }
 
 check floorplan python3 scripts/check_floorplan.py "$final/sce.def"
+check route_overflow python3 scripts/check_route_overflow.py build/sce/flow/STATUS
+check scan_en_timed python3 scripts/check_scan_en_timed.py constraints/sce_shift.sdc
 check slvt python3 scripts/measure_slvt.py "$final/sce.def"
 check loads python3 scripts/measure_loads.py "$final/sce.def"
 check stage_slack make --no-print-directory measure-stage-slack MEASURE_DEF="$final/sce.def" MEASURE_SPEF="$final/sce.spef"
