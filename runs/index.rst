@@ -209,6 +209,15 @@ something.
      - 1
      - 0
      - 10,662
+   * - 21, trial
+     - 5095968, tree of SLVT buffers only
+     - global route, stopped by the route gate (no overflow figure; 1,071 tracks after repair)
+     - −12.9
+     - −50
+     - −31.3
+     -
+     -
+     - 10,976
    * - 22
      - 1af9cf4
      - make signoff from a clean checkout: flow, views, sign-off with --record, own checks
@@ -227,6 +236,15 @@ something.
      - 1
      - 0
      - 10,662
+   * - 24
+     - fb24b39
+     - own checks again on the run-22 build, with the overflow, scan_en and memory clock-pin items
+     -
+     -
+     -
+     - 1
+     -
+     -
 
 Records:
 

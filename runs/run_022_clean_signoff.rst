@@ -68,3 +68,12 @@ the same build and commit) ended::
 
 It passed every check that it ran, record left out, in 50 minutes, and
 exited 0. Release 1.0 is marked at commit 1af9cf4.
+
+Run 24 ran the own checks again on the same build at commit fb24b39,
+which adds three items so that each listed miss has a check that fails
+under it: the overflow after global routing, ``scan_en`` timed in the
+shift constraints, and the memory clock pins held to 60 ps at SS as well
+as at TT. They failed route_overflow (1 edge), scan_en_timed, the stage
+slack band (251.3 ps) and the clock measurement (bank 1's clock pin at
+68.7 ps at SS; port-register skew 39.5 ps at TT and 50.2 ps at FF), and
+passed every other item, as in run 22.
