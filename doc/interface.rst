@@ -144,6 +144,13 @@ or while a beat of the next frame waits for its frame to open. A frame's
 burst is 8,192 beats, row 0 first, 32 beats a row, with ``si_last`` on the
 last one. Gaps between beats are allowed anywhere.
 
+A frame opens only after the frames before it have drained. Take E as the
+rising edge of ``clk_core`` that puts their last group on ``co_data``. The
+frame opens at edge E + 4 at the earliest, and later if the previous burst
+or the configuration exchange has not ended by then. A beat of the new frame
+that waits for the opening sees ``si_ready`` rise one edge after it, so
+never before edge E + 5.
+
 Compound out
 ------------
 

@@ -83,7 +83,9 @@ class CaseFile:
         self.number += 1
         number = self.number
         fields = [str(number), "%08X" % seed, str(mode), "%X" % angle, str(rows), end]
-        if end in ("tail", "cut"):
+        if end == "partial" and not 1 <= extra <= 31:
+            raise ValueError("%s: frame %d must end inside a row" % (self.name, number))
+        if end in ("tail", "cut", "partial"):
             fields.append(str(extra))
         self.emit("frame " + " ".join(fields))
         self.pending_next = end in ("tail", "cut")
@@ -91,7 +93,7 @@ class CaseFile:
         output = self.model.frame(seed, mode, angle, end, rows)
         if restart is not None and self.model.last_restart != restart:
             raise ValueError("%s: frame %d restart state not as intended" % (self.name, number))
-        if end != "drop" and not output and not (end == "skip" and rows == 0):
+        if end != "drop" and not output and not (end in ("skip", "partial") and rows == 0):
             raise ValueError("%s: frame %d gave no rows" % (self.name, number))
         for row, pixels in output:
             self.lines.append("expect %d %d %08X" % (number, row, row_crc(pixels)))
@@ -211,6 +213,21 @@ def errors():
     case.events(clear=True)
     case.commit()
     case.frame(0x7C7C0002, 1, 1, restart=False)
+    case.flags(0x00)
+
+    case.comment("end a burst inside a row")
+    case.frame(0x7D7D0001, 1, 2, "partial", 9, 13, restart=False)
+    case.flags(0x04)
+    case.events(clear=True)
+    case.commit()
+    case.frame(0x7D7D0002, 0, 2, restart=False)
+    case.flags(0x00)
+    case.frame(0x7D7D0003, 2, 0, "partial", 3, 1, restart=False)
+    case.frame(0x7D7D0004, 1, 0, "partial", 0, 31, restart=False)
+    case.flags(0x04)
+    case.events(clear=True)
+    case.commit()
+    case.frame(0x7D7D0005, 0, 1, restart=False)
     case.flags(0x00)
 
     case.comment("send stray beats, then omit the last")

@@ -20,7 +20,7 @@ FLAG_NO_LAST = 4
 FLAG_ANGLE = 5
 FLAG_NO_CONFIG = 6
 
-END_KINDS = ("full", "nolast", "early", "tail", "cut", "skip", "drop")
+END_KINDS = ("full", "nolast", "early", "partial", "tail", "cut", "skip", "drop")
 
 MASK32 = 0xFFFFFFFF
 
@@ -314,8 +314,8 @@ class SceModel:
 
         if swept == ROWS:
             self.restart = False
-        flag = {"nolast": FLAG_NO_LAST, "early": FLAG_EARLY_LAST, "tail": FLAG_FRAME_START,
-                "cut": FLAG_FRAME_START, "skip": FLAG_ROW_ORDER}.get(end)
+        flag = {"nolast": FLAG_NO_LAST, "early": FLAG_EARLY_LAST, "partial": FLAG_EARLY_LAST,
+                "tail": FLAG_FRAME_START, "cut": FLAG_FRAME_START, "skip": FLAG_ROW_ORDER}.get(end)
         if flag is not None:
             self.set_flag(flag)
         return output

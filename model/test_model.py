@@ -134,6 +134,20 @@ def check_restart_persistence():
     assert not model.restart and model.last_restart
 
 
+def check_partial_row_dropped():
+    model = SceModel()
+    model.reset_both()
+    configure(model)
+    model.frame(0x5, 0, 0)
+    kept = [row[:] for row in model.compound]
+    stats = model.stats[:]
+    swept = model.frame(0x6, 0, 0, "partial", 9)
+    assert [row for row, _ in swept] == list(range(9))
+    assert model.flags == 0x04 and not model.restart
+    assert model.compound[9:] == kept[9:]
+    assert model.stats[32:] == stats[32:]
+
+
 def check_ring_events_and_resets():
     model = SceModel()
     model.reset_both()
@@ -184,6 +198,7 @@ CHECKS = [
     check_restart_frame,
     check_uncovered_region_keeps_stat,
     check_restart_persistence,
+    check_partial_row_dropped,
     check_ring_events_and_resets,
     check_read_schedule,
 ]

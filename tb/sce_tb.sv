@@ -153,6 +153,7 @@ module sce_tb;
   bit          measure_frames = 1'b0;
 
   always @(negedge clk_core) begin
+    watch_opening();
     if (core_reset_seen && !core_in_window()) begin
       if ($isunknown(co_valid))
         fail("co_valid unknown");
@@ -207,6 +208,36 @@ module sce_tb;
           fail($sformatf("frame %0d took %0d cycles, limit %0d", head.frame, cycles, FRAME_CYCLES_LIMIT));
       end
     end
+  endtask
+
+  // Frame opening
+  // A started frame is watched from its frame start until its first group.
+  // Once the rows of the frames before it are out, its waiting beat's first
+  // rise of si_ready must come no earlier than the drain allows.
+  localparam longint OPEN_EDGES = 5;
+
+  int   opening_frame = -1;
+  logic ready_before = 1'b0;
+  int   openings_checked = 0;
+
+  function automatic bit earlier_rows_out();
+    return row_beats == 0 && (expects.size() == 0 || expects[0].frame == opening_frame
+                              || !frame_sent.exists(expects[0].frame));
+  endfunction
+
+  task automatic watch_opening();
+    if (opening_frame >= 0 && core_reset_seen && !core_in_window() && earlier_rows_out()) begin
+      if (co_valid === 1'b1) begin
+        opening_frame = -1;
+      end else if (si_ready === 1'b1 && ready_before !== 1'b1) begin
+        if (core_cycle < last_co_cycle + OPEN_EDGES)
+          fail($sformatf("si_ready rose for frame %0d %0d edges after the last group, before the drain",
+                         opening_frame, core_cycle - last_co_cycle));
+        openings_checked++;
+        opening_frame = -1;
+      end
+    end
+    ready_before = si_ready;
   endtask
 
   // Drop the rest of the frames that a reset ended
@@ -399,16 +430,17 @@ module sce_tb;
 
   function automatic int burst_beats(command_t frame);
     case (frame.kind)
-      "early": return 32 * frame.rows;
-      "cut":   return 32 * frame.rows + frame.extra;
-      "skip":  return FRAME_BEATS - 32;
-      default: return FRAME_BEATS;
+      "early":          return 32 * frame.rows;
+      "cut", "partial": return 32 * frame.rows + frame.extra;
+      "skip":           return FRAME_BEATS - 32;
+      default:          return FRAME_BEATS;
     endcase
   endfunction
 
   task automatic pulse_start(int frame);
     frame_start = 1'b1;
     frame_start_cycle[frame] = core_cycle;
+    opening_frame = frame;
   endtask
 
   // Send one frame, stopping before beat stop_at when a reset cuts the burst
@@ -438,9 +470,9 @@ module sce_tb;
       label = row;
       last = 1'b0;
       case (frame.kind)
-        "full", "drop", "tail": last = (index == total - 1);
-        "early", "skip":        last = (index == total - 1);
-        default:                last = 1'b0;
+        "full", "drop", "tail":     last = (index == total - 1);
+        "early", "partial", "skip": last = (index == total - 1);
+        default:                    last = 1'b0;
       endcase
 
       // Start the next frame inside a tail burst
@@ -972,7 +1004,7 @@ module sce_tb;
     drain();
     if (expects.size() != 0)
       fail($sformatf("%0d rows never came out", expects.size()));
-    note($sformatf("%0d rows checked", rows_checked));
+    note($sformatf("%0d rows checked, %0d frame openings judged", rows_checked, openings_checked));
     if (!failed)
       $display("BENCH PASS");
     $finish;
