@@ -4,8 +4,13 @@
 # The read-mux concentrator at the banks' centroid and the logic along the
 # top edge of the south banks fill their horizontal tracks, and the
 # platform's reserve of a quarter of each layer leaves them over capacity.
-# M2 and M3 keep a small share for pin access.
-set_global_routing_layer_adjustment M2-M3 0.05
+# M3 keeps a small share for pin access, and M2 keeps none. The channel
+# between bank 3 and the difference map carries the routes between the four
+# east banks and the spine, and fills M2, M4 and M6 to within a track. A 5%
+# share on M2 left one to three edges there over the share alone, with free
+# tracks, which detailed routing always cleared.
+set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4-M7 0.0
 
 # Read the constraints with the tree built

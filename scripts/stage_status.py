@@ -27,19 +27,36 @@ def pick(metrics, *suffixes):
 
 
 def overflow(logs, stage):
-    """Tracks over the adjusted capacity in the stage's last congestion report."""
+    """Tracks over the adjusted capacity at the end of the global route stage."""
     reports = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(logs)))),
                            "reports", *logs.rstrip("/").split("/")[-3:])
     if not stage.startswith("5_1"):
         return None
-    # The flow writes these in this order within the stage
+    log = os.path.join(logs, f"{stage}.log")
+    if not os.path.exists(log):
+        return None
+
+    # Read the last congestion report of this run of the stage
+    # The router writes a report only where a route ends over capacity, and
+    # reports of an earlier run stay in the folder, so one older than the
+    # stage's start is stale.
+    start = os.path.getmtime(log) - elapsed(logs, stage) - 1.0
     names = ["congestion_post_recover_power.rpt", "congestion_post_repair_timing.rpt",
              "congestion_post_repair_design.rpt", "congestion.rpt"]
-    found = [os.path.join(reports, name) for name in names if os.path.exists(os.path.join(reports, name))]
-    if not found:
+    found = [os.path.join(reports, name) for name in names
+             if os.path.exists(os.path.join(reports, name))
+             and os.path.getmtime(os.path.join(reports, name)) >= start]
+    if found:
+        with open(found[0], errors="replace") as handle:
+            return sum(int(value) for value in re.findall(r"congestion:(\d+)", handle.read()))
+
+    # Without a report, the route's own final table must read no overflow
+    with open(log, errors="replace") as handle:
+        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)",
+                            handle.read(), re.M)
+    if not totals:
         return None
-    with open(found[0], errors="replace") as handle:
-        return sum(int(value) for value in re.findall(r"congestion:(\d+)", handle.read()))
+    return int(totals[-1][2])
 
 
 def elapsed(logs, stage):
