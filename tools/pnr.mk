@@ -116,10 +116,7 @@ cts: pnr-inputs
 # Detailed routing starts only when global routing left no more overflow than
 # SCE_ROUTE_OVERFLOW_LIMIT (tracks) and the worst setup slack is above
 # SCE_ROUTE_WNS_FLOOR (ps).
-# One to three single-track edges stay over in every run, at the top edge
-# of the south banks and in a pair's pin channel, and detailed routing clears
-# them with no violation, so the gate lets a few tracks through.
-SCE_ROUTE_OVERFLOW_LIMIT ?= 5
+SCE_ROUTE_OVERFLOW_LIMIT ?= 0
 SCE_ROUTE_WNS_FLOOR ?= -100
 route: cts
 	@echo "pnr: global route"
