@@ -1,20 +1,17 @@
 # Cusimanse-SCE scan shift mode
 
 # Clocks
+# The tester drives both clocks from one timing generator at 100 MHz and
+# raises clk_ring half a period after clk_core, so they are synchronous in
+# shift. Rising together, the shorter clk_ring tree would break hold into
+# the clk_core shadow registers by up to 156 ps at SS.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
-create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+create_clock -name clk_ring -period 10000 -waveform {5000 10000} [get_ports clk_ring]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-
-# Scan enable held on while the chains shift
-# Its paths to the SE pins are not timed in either mode. Freed here, with
-# its budget against both clocks, the pairs across the two asynchronous
-# clocks can be neither bounded within the crossing limit nor left out
-# without an unbounded crossing, so a scan enable per domain is needed.
-set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,7 +33,9 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set ring_edge [at_mean_arrival clk_ring]
 
-# clk_core: scan chains and functional ports
+# clk_core: scan enable, scan chains and functional ports
+# scan_en is left free, so that its paths to the SE and clock-gate enables are
+# timed. The clk_ring flops and gates take it half a period later.
 set core_inputs [get_ports {scan_en scan_core_in[*] si_valid si_data[*] si_row[*] si_last si_angle[*] frame_start}]
 set core_outputs [get_ports {scan_core_out[*] si_ready co_valid co_data[*]}]
 set_input_delay {*}$core_edge -max 2000 $core_inputs
@@ -52,10 +51,6 @@ set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 2000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
-# clk_ring: scan enable, which reaches both domains
-set_input_delay {*}$ring_edge -max 2000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
-
 # Resets
 # Each reset pin is asynchronous and feeds only the first stage of the two-flop
 # synchronizer of its own clock, so the wire is bounded to one core period.
@@ -68,13 +63,6 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 
 # Crossings
-# The clocks stay asynchronous in shift, and no chain crosses between them.
-# Paths from the ring domain end in a synchronizer or in the shadow registers,
-# so they keep the functional bound of one core period.
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# No hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# Request and error flags into the ring domain end in synchronizers
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-# No hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# No exception is set between the clocks here. Being synchronous, each
+# direction is timed on the nearest edges, with half a period for setup and
+# for hold.

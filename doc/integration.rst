@@ -182,13 +182,14 @@ Clocks
 ------
 
 ``clk_core`` (678 ps) and ``clk_ring`` (4 ns) are asynchronous to each
-other. Both run at 10 ns in scan shift. Port budgets count from the mean
-clock arrival at the block's registers, so balance the top's clock to the
-insertion delays below, which the Liberty models also carry. The figures
-are measured on the routed design of run 21 with its parasitics, midway
-between early and late, and are the same in both modes. The memories'
-clocks lead the registers' by 70.2 ps at SS, 50.1 ps at TT and 38.0 ps
-at FF.
+other. Both run at 10 ns in scan shift, where the tester must drive them
+from one timing generator and raise ``clk_ring`` 5 ns after ``clk_core``.
+Port budgets count from the mean clock arrival at the block's registers, so
+balance the top's clock to the insertion delays below, which the Liberty
+models also carry. The figures are measured on the routed design of run 21
+with its parasitics, midway between early and late, and are the same in both
+modes. The memories' clocks lead the registers' by 70.2 ps at SS, 50.1 ps at
+TT and 38.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +278,16 @@ committed set at the next frame start.
 Scan
 ----
 
-Shift with ``scan_en`` at 1 and both clocks at 10 ns. ``scan_en`` must be 0
-in functional mode. Memory enables are held off while it is 1. The scan
-flip-flops have only an inverting output, so some chains return the
-pattern inverted. The lengths below were measured by the scan shift
-simulation of the final netlist, which flushes all nine chains.
+Shift with ``scan_en`` at 1 and both clocks at 10 ns, ``clk_ring`` rising
+half a period after ``clk_core``. ``scan_en`` has its 2 ns budget against
+``clk_core``, and the ``clk_ring`` flops and clock gates take it on their
+own edge. If the two clocks rise together, the paths from the ring's staged
+sets into the core's shadow registers miss hold by up to 156 ps at SS in a
+capture cycle. ``scan_en`` must be 0 in functional mode. Memory enables are
+held off while it is 1. The scan flip-flops have only an inverting output,
+so some chains return the pattern inverted. The lengths below were measured
+by the scan shift simulation of the final netlist, which flushes all nine
+chains.
 
 .. list-table::
    :header-rows: 1
@@ -395,5 +401,3 @@ with its figure and cause.
      - 68.7 ps at SS against 60 ps (58.6 ps at TT)
    * - Global route overflow
      - 1 or 2 single-track edges over at global route above bank 3's west end, cleared by detailed routing
-   * - Timing of ``scan_en``
-     - held by case analysis in both modes, so its paths to the SE pins are not timed; keep its transitions at least one shift period away from the capture edges

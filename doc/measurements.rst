@@ -192,15 +192,15 @@ Figure                                Meaning
 
 The script fails when the port-register skew of a clock is over 30 ps, when
 a register or memory clock pin has more than 60 ps of slew at TT, when a
-memory clock pin has more than 60 ps at SS, or when
-any pin of a tree is over the maximum transition that the timer applies to
-it (its Liberty view's, or a tighter one from the constraints), as the
-timer's own violator report gives it. Port registers are found through the
-timing graph from every data port. The resets, which feed synchronizers,
-and ``scan_en``, which is static in both modes, make no port registers. The
-memory lead is reported but not judged, and it rests on the memories'
-typical view. A layout without a clock tree fails, because there is nothing
-to measure.
+memory clock pin has more than 60 ps at SS, or when any pin of a tree is
+over the maximum transition that the timer applies to it (its Liberty
+view's, or a tighter one from the constraints), as the timer's own violator
+report gives it. Port registers are found through the timing graph from
+every data port. The resets, which feed synchronizers, and ``scan_en``,
+which is held in ``func`` and reaches every scan flop in ``shift``, make no
+port registers. The memory lead is reported but not judged, and it rests on
+the memories' typical view. A layout without a clock tree fails, because
+there is nothing to measure.
 
 Scan shift
 ----------

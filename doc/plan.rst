@@ -379,12 +379,17 @@ Clocks, resets and modes
      - west edge
    * - ``clk_ring``
      - 4 ns, asynchronous to ``clk_core``
-     - 10 ns
+     - 10 ns, rising 5 ns after ``clk_core``
      - south edge
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is
-1 and both clocks run at 100 MHz. Each clock domain has its own scan chains
-(eight on ``clk_core``, one on ``clk_ring``), so no chain crosses a clock.
+1 and both clocks run at 100 MHz. The tester drives them from one timing
+generator and raises ``clk_ring`` half a period after ``clk_core``, so in
+``shift`` the two are synchronous and ``scan_en`` is timed against both.
+Raised together, the shorter ``clk_ring`` tree would break hold into the
+shadow registers in a capture cycle. Each clock domain has its own scan
+chains (eight on ``clk_core``, one on ``clk_ring``), so no chain crosses a
+clock.
 
 Each domain has an active-low reset pin (``rst_core_n``, ``rst_ring_n``),
 taken through a two-stage synchronizer on its own clock. A domain is in

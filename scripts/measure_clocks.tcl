@@ -161,8 +161,8 @@ foreach clock {clk_core clk_ring} {
 }
 
 # Measure skew at the port registers
-# The reset pins feed synchronizers and scan_en is static in both modes, so
-# neither makes a port register.
+# Leave out the reset pins, which feed synchronizers, and scan_en, which is
+# held in func and reaches every scan flop in shift.
 set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
                 {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en)$}]
 set outputs [lmap port [all_outputs] {get_full_name $port}]

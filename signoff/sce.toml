@@ -61,6 +61,14 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken into two-flop synchronizers; rst_ring_n also feeds the ring-reset indicator on clk_core"
 
+# The shift constraints leave scan_en free, so shift is searched as well,
+# with scan_en at 0, and the reset pins need an entry of their own there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins in scan shift, taken into the same two-flop synchronizers as in functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_frame_seq.request", "u_ring.acknowledge", "u_frame_seq.error_flags"]
