@@ -524,3 +524,31 @@ Timing budgets
 
 The bank clocks lead the register clock by about 50 ps, which gives the
 read path what the SRAMs' input hold takes.
+
+Two register groups are clocked early on purpose, so that every lane and
+bank stage keeps its worst setup slack at SS within the 100 ps band. The
+write-gather registers of s8 and s9 only move the lane results toward the
+bank access registers, and with the common clock their inputs keep about
+260 and 240 ps. The read select registers of s2 only copy the bank read
+enables out to the read-mux slices, and keep about 110 ps. The other stages
+end 10 to 70 ps above zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Registers
+     - Lead at SS
+     - Effect
+   * - ``write_low_s8``, ``write_high_s9``
+     - 170 ps
+     - Their input paths keep about 90 and 70 ps. The bank access registers gain the lead on the paths from them, where their address inputs (about 60 ps) still set the s10 stage.
+   * - ``read_select_s2``
+     - 40 ps
+     - Their input paths keep about 70 ps, and the read mux into the C register gains 40 ps.
+
+The tree builder makes the leads as skew. At FF they shrink to about 120
+and 25 ps, and hold into the bank access registers is padded for them. In
+shift the early registers of each chain are threaded as one run, select
+registers first, and the hop out of the run gets hold buffers for the
+lead.

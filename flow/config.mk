@@ -82,6 +82,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCE_MACRO_CLOCK_LEAD = 50
 export SCE_MACRO_CLOCK_ROUTE_GAIN = 20
+# Scheduled skew of the write gather and the read select (specification,
+# section Timing budgets)
+export SCE_GATHER_CLOCK_LEAD = 170
+export SCE_SELECT_CLOCK_LEAD = 40
 
 # Register cloning
 export SCE_CLONE_TCL = $(FLOW_DIR)/clone.tcl

@@ -95,6 +95,41 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
 }
 puts "ECO: $upsized scan flops upsized for output slew over [format %.1f $slew_limit] ps"
 
+# Upsize the buffers before the memory clock pins
+# The tree sized them on placement estimates, and the routed wire into bank
+# 1 read 68.7 ps at the slow corner in run 22, against an aim of 60. Each
+# buffer whose pin reads over 45 ps in the extraction takes the smallest
+# size of its own Vt that brings the pin under it, or the largest. The aim
+# leaves room for the new routes below: a trial read bank 11 at 68.5 ps
+# after them, where this extraction had it under 55.
+set memory_slew_aim 45.0
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+  set slew [get_property $clock_pin slew_max]
+  if {$slew eq "" || $slew <= $memory_slew_aim} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  if {![regexp {^BUF\w+_ASAP7_75t_(\w+)$} $master -> vt]} {
+    puts "ECO: [get_full_name $clock_pin] at [format %.1f $slew] ps behind $master, not a buffer"
+    continue
+  }
+  set chosen $master
+  set chosen_slew $slew
+  foreach size {BUFx12f BUFx16f BUFx24} {
+    if {![llength [get_lib_cells -quiet */${size}_ASAP7_75t_$vt]]} continue
+    replace_cell $driver ${size}_ASAP7_75t_$vt
+    set candidate_slew [get_property $clock_pin slew_max]
+    if {$candidate_slew < $chosen_slew} {
+      set chosen ${size}_ASAP7_75t_$vt
+      set chosen_slew $candidate_slew
+    }
+    if {$candidate_slew <= $memory_slew_aim} break
+  }
+  replace_cell $driver $chosen
+  puts [format "ECO: %s %s to %s, memory clock pin slew %.1f to %.1f ps" \
+    [get_full_name $driver] $master $chosen $slew $chosen_slew]
+}
+
 # Repair slew and load, then timing
 # Sign-off's extraction reads more slew than the flow's on long wires, so
 # the round repairs against a limit 15% tighter. The repair times on
@@ -104,6 +139,12 @@ puts "ECO: $upsized scan flops upsized for output slew over [format %.1f $slew_l
 # and sign-off read those pins as met (run 21, -24.1 ps left only on the
 # memory read paths, which the Vt step below takes).
 set ::env(SLEW_MARGIN) 15
+
+# Repair setup to a margin
+# The lane and bank stages must lie within a 100 ps band at SS, and the
+# round's estimates read a few ps kinder than sign-off's extraction, so
+# paths are repaired to 15 ps.
+set ::env(SETUP_SLACK_MARGIN) 15
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper

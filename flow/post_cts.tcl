@@ -47,6 +47,24 @@ source $::env(SCE_CLONE_TCL)
 # them. The tree builder replaces the first tree and gives them leaves near
 # by.
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+set ::scan_procs_only 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set block [ord::get_db_block]
+
+# Schedule the read select and write-gather registers early
+# These stages only copy registers outward and had far more setup slack than
+# the rest of the pipeline. Their clock pins get a negative latency, which
+# the tree builder turns into real skew and then removes.
+set early_flops {}
+foreach inst [$block getInsts] {
+  switch [early_rank $inst] {
+    1 { set lead $::env(SCE_SELECT_CLOCK_LEAD) }
+    2 { set lead $::env(SCE_GATHER_CLOCK_LEAD) }
+    default { continue }
+  }
+  set_clock_latency [expr {-$lead}] [get_pins [$inst getName]/CLK]
+  lappend early_flops $inst
+}
 clock_tree_synthesis {*}$tree_args
 detailed_placement
 estimate_parasitics -placement
@@ -55,9 +73,6 @@ estimate_parasitics -placement
 # Each copy was threaded after its register, which leaves the core chains
 # uneven. They are stitched again from the placed flops, copies included, and
 # the scan_en tree is rebuilt over the new SE pins. The ring chain stays.
-set ::scan_procs_only 1
-source [file join [file dirname [info script]] scan_stitch.tcl]
-set block [ord::get_db_block]
 write_chain_report [stitch_core_chains] [llength [scan_flops clk_ring]]
 check_scan_inputs
 build_scan_enable_tree
@@ -251,6 +266,70 @@ foreach sink $sinks {
   set arrival [sce_arrival $macro_pin]
   puts [format "Memory clock: %-45s %7.1f ps, lead %5.1f ps" $macro $arrival [expr {$register_mean - $arrival}]]
 }
+
+# Clock arrival at a pin at either corner
+proc sce_arrival_at {pin_name scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin_name]}
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk_core arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Report the leads that the tree gave
+foreach rank {1 2} name {select gather} {
+  foreach scene {slow fast} {
+    set total 0.0
+    set count 0
+    foreach flop $early_flops {
+      if {[early_rank $flop] != $rank} continue
+      set total [expr {$total + [sce_arrival_at [$flop getName]/CLK $scene]}]
+      incr count
+    }
+    puts [format "Early registers: %d %s registers, lead %.1f ps at the %s corner" $count $name \
+      [expr {[mean_clock_arrival clk_core $scene] - $total / $count}] $scene]
+  }
+}
+
+# Delay the shift hops out of the early registers
+# An early register that feeds a later-clocked flop's scan input would break
+# shift hold by its lead. Hold buffers go in before that scan input, enough
+# for the lead at the fast corner plus twice the hold margin, at 10 ps a
+# stage. Within a strip the select registers run ahead of the gather
+# registers, so only a chain's hop out of the run needs them.
+set hop_count 0
+set hop_stages 0
+foreach flop $early_flops {
+  set net [[$flop findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} continue
+    set next [$iterm getInst]
+    set lead [expr {[sce_arrival_at [$next getName]/CLK fast] - [sce_arrival_at [$flop getName]/CLK fast]}]
+    if {$lead <= $::env(HOLD_SLACK_MARGIN)} continue
+    set stages [expr {int(ceil(($lead + 2 * $::env(HOLD_SLACK_MARGIN)) / 10.0))}]
+    lassign [$next getLocation] x y
+    set feed $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] "early_shift_hold_${hop_count}_$stage"]
+      set chain_net [odb::dbNet_create $block "early_shift_hold_net_${hop_count}_$stage"]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $chain_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $chain_net
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    puts [format "Early registers: shift hop %s to %s, %.1f ps at FF, %d hold buffers" \
+      [$flop getName] [$next getName] $lead $stages]
+    incr hop_count
+    incr hop_stages $stages
+  }
+}
+puts "Early registers: $hop_count shift hops delayed with $hop_stages hold buffers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # Meet memory input hold at the shared driver
 # Where a bus bit feeds several memories, the delay that their input hold

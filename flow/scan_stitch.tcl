@@ -64,6 +64,41 @@ proc glue_synchronizers {order} {
   return $result
 }
 
+# Keep the early-clocked registers together
+# The read select and write-gather registers are clocked ahead of the rest
+# of the tree, the gather furthest, so a shift hop out of them needs hold
+# delay. Each strip threads its select registers and then its gather
+# registers as one run, at the place of the first, which leaves one such hop
+# to a chain.
+proc early_rank {inst} {
+  set name [$inst getName]
+  if {[regexp {^u_compound\.read_select_s2\\?\[} $name]} {
+    return 1
+  }
+  if {[regexp {^u_compound\.write_(low_s8|high_s9)\\?\[} $name]} {
+    return 2
+  }
+  return 0
+}
+
+proc group_early_flops {order} {
+  set early {}
+  foreach rank {1 2} {
+    lappend early {*}[lmap flop $order {expr {[early_rank $flop] == $rank ? $flop : [continue]}}]
+  }
+  set result {}
+  set threaded 0
+  foreach flop $order {
+    if {[early_rank $flop] == 0} {
+      lappend result $flop
+    } elseif {!$threaded} {
+      lappend result {*}$early
+      set threaded 1
+    }
+  }
+  return $result
+}
+
 # Make a net for an output pin that has none
 proc output_net {iterm} {
   upvar block block
@@ -226,7 +261,7 @@ proc stitch_core_chains {} {
     foreach entry [lrange $sorted $first $last] {
       lappend strip [lindex $entry 1]
     }
-    set order [glue_synchronizers [order_by_location $strip]]
+    set order [glue_synchronizers [group_early_flops [order_by_location $strip]]]
     stitch scan_core_in\[$chain\] scan_core_out\[$chain\] $order
     lappend lengths [llength $order]
   }
