@@ -22,7 +22,9 @@ PNR_SETTINGS = $(PNR_WORK)/pnr_settings.tcl
 # The tree builder spends skew on timing unless -max_skew bounds it. The skew
 # bound is the sign-off window at port registers, and the slew aim at the slow
 # corner keeps the clock pins under the sign-off limit at typical.
-PNR_CTS_ARGS = -max_skew 30 -max_slew 60
+# -latency_as_skew builds the negative latencies that the flow sets on the
+# early registers' clock pins as skew, and then removes them.
+PNR_CTS_ARGS = -max_skew 30 -max_slew 60 -latency_as_skew
 
 # The netlist comes from our own synthesis. The -o options stop the flow from
 # running its own, and the stage hashes below restart it where inputs change.
