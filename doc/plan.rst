@@ -544,11 +544,12 @@ end 10 to 70 ps above zero.
      - 170 ps
      - Their input paths keep about 90 and 70 ps. The bank access registers gain the lead on the paths from them, where their address inputs (about 60 ps) still set the s10 stage.
    * - ``read_select_s2``
-     - 40 ps
-     - Their input paths keep about 70 ps, and the read mux into the C register gains 40 ps.
+     - 70 ps
+     - Their input paths, the worst of which is the synchronous reset, keep about 90 ps, and the read mux into the C register gains the lead.
 
-The tree builder makes the leads as skew. At FF they shrink to about 120
-and 25 ps, and hold into the bank access registers is padded for them. In
+The tree builder makes the leads as skew, about 160 and 60 ps at SS and
+110 and 35 ps at FF, and hold into the bank access registers is padded for
+them. In
 shift the early registers of each chain are threaded as one run, select
 registers first, and the hop out of the run gets hold buffers for the
 lead.

@@ -85,7 +85,7 @@ export SCE_MACRO_CLOCK_ROUTE_GAIN = 20
 # Scheduled skew of the write gather and the read select (specification,
 # section Timing budgets)
 export SCE_GATHER_CLOCK_LEAD = 170
-export SCE_SELECT_CLOCK_LEAD = 40
+export SCE_SELECT_CLOCK_LEAD = 70
 
 # Register cloning
 export SCE_CLONE_TCL = $(FLOW_DIR)/clone.tcl

@@ -142,9 +142,10 @@ set ::env(SLEW_MARGIN) 15
 
 # Repair setup to a margin
 # The lane and bank stages must lie within a 100 ps band at SS, and the
-# round's estimates read a few ps kinder than sign-off's extraction, so
-# paths are repaired to 15 ps.
-set ::env(SETUP_SLACK_MARGIN) 15
+# routes that follow this repair moved the bank write paths by up to 70 ps
+# against its estimates (run 26: -52.2 ps after a repair to 15 ps), so
+# paths are repaired to 25 ps.
+set ::env(SETUP_SLACK_MARGIN) 25
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
