@@ -3,8 +3,9 @@ Cusimanse-SCE integration notes
 
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
-below are taken from the routed design of run 21 (flow of commit 1b6bc09,
-ECO round of 0b786ea), which the clean build of run 22 rebuilds. The ports and the register ring are specified in the Cusimanse-SCE
+below are taken from the routed design of run 26 (commit fba5647), which
+the clean build of run 27 rebuilds. The ports and the register ring are
+specified in the Cusimanse-SCE
 interface specification, and the function in the Cusimanse-SCE
 specification.
 
@@ -74,8 +75,8 @@ layers with the final layout, and checks that the notch is open on M1 to
 M7. It then times each Liberty model under a wrapper, and compares the
 setup and hold slack through 34 port figures (``si_*``, ``frame_start``,
 ``co_*`` and ``ring_*``) with the routed block at the same corner and with
-the same constraints. The tolerance is 2 ps; run 22's own checks ran it
-on the views of run 21, and every port figure agreed within 0.7 ps at
+the same constraints. The tolerance is 2 ps; run 27's own checks ran it
+on the views of run 26, and every port figure agreed within 0.9 ps at
 SS, TT and FF.
 
 Pins
@@ -186,10 +187,13 @@ other. Both run at 10 ns in scan shift, where the tester must drive them
 from one timing generator and raise ``clk_ring`` 5 ns after ``clk_core``.
 Port budgets count from the mean clock arrival at the block's registers, so
 balance the top's clock to the insertion delays below, which the Liberty
-models also carry. The figures are measured on the routed design of run 21
+models also carry. The figures are measured on the routed design of run 26
 with its parasitics, midway between early and late, and are the same in both
-modes. The memories' clocks lead the registers' by 70.2 ps at SS, 50.1 ps at
-TT and 38.0 ps at FF.
+modes. The memories' clocks lead the registers' by 73.1 ps at SS, 51.0 ps at
+TT and 39.0 ps at FF. The skew column includes the write-gather and read
+select registers, which are clocked about 160 and 60 ps early at SS on
+purpose (specification, section Timing budgets); none of them is a port
+register.
 
 .. list-table::
    :header-rows: 1
@@ -203,39 +207,39 @@ TT and 38.0 ps at FF.
      - Mean at the memories
    * - ``clk_core``
      - SS
-     - 461.6 ps
-     - 488.8 ps
-     - 49.5 ps
-     - 391.4 ps
+     - 477.5 ps
+     - 505.7 ps
+     - 194.6 ps
+     - 404.4 ps
    * - ``clk_core``
      - TT
-     - 352.1 ps
-     - 374.2 ps
-     - 41.7 ps
-     - 302.0 ps
+     - 358.0 ps
+     - 386.2 ps
+     - 159.6 ps
+     - 306.9 ps
    * - ``clk_core``
      - FF
-     - 292.4 ps
-     - 313.6 ps
-     - 53.0 ps
-     - 254.4 ps
+     - 294.3 ps
+     - 322.7 ps
+     - 142.9 ps
+     - 255.2 ps
    * - ``clk_ring``
      - SS
-     - 257.8 ps
-     - 263.0 ps
-     - 12.0 ps
+     - 294.3 ps
+     - 299.0 ps
+     - 10.5 ps
      - 
    * - ``clk_ring``
      - TT
-     - 197.8 ps
-     - 203.4 ps
-     - 11.4 ps
+     - 224.8 ps
+     - 234.0 ps
+     - 14.2 ps
      - 
    * - ``clk_ring``
      - FF
-     - 166.2 ps
-     - 172.0 ps
-     - 15.0 ps
+     - 186.8 ps
+     - 198.0 ps
+     - 19.0 ps
      - 
 
 Resets
@@ -327,8 +331,8 @@ chains.
      - inverted
    * - ``scan_core_in[7]`` to ``scan_core_out[7]``
      - ``clk_core``
-     - 1,387
-     - inverted
+     - 1,386
+     - true
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``clk_ring``
      - 2,263
@@ -375,9 +379,10 @@ Over the memories the grid has straps of its own: M5 at 4.32 um, M6 at
      - straps, M9 the block's supply pins
 
 Sign-off holds the block's own static drop, from its M9 straps to the
-cells, to 3% of the supply on each rail at the power of the workload. On
-run 13 the worst drop was 2.88% on VDD and 2.74% on VSS, in the spine in
-front of pair 2's channel; the memories stay under 1.7%. The drop in the top's grid
+cells, to 3% of the supply on each rail at the power of the workload. In
+run 27 the worst drop was 2.89% on VDD and 2.86% on VSS, in the spine near
+x = 210 um; the memories stayed under 1.7% in run 13, the last run that
+read them alone. The drop in the top's grid
 down to those straps adds to it, so the chip's budget for static drop
 must cover both.
 
@@ -393,11 +398,5 @@ with its figure and cause.
 
    * - Item
      - State
-   * - Stage slack band
-     - 251.3 ps against 100 ps, from the write-gather registers, which carry no logic, and the read select
    * - Port register skew
-     - 22.1 ps at SS, 39.5 ps at TT and 50.2 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers; the scan chains' end flops lie inside the functional window, and at TT and FF the free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
-   * - Memory clock-pin slew
-     - 68.7 ps at SS against 60 ps (58.6 ps at TT)
-   * - Global route overflow
-     - 1 or 2 single-track edges over at global route above bank 3's west end, cleared by detailed routing
+     - 31.6 ps at SS, 32.4 ps at TT and 35.3 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers: the free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate

@@ -245,6 +245,69 @@ something.
      - 1
      -
      -
+   * - 25a
+     - trial
+     - ECO round; the gather clock gates moved up the tree after it was built (lead 157 ps)
+     - +0.8
+     - 0
+     - +3.0
+     - not read
+     - 0
+     - 10,757
+   * - 25b
+     - trial
+     - detailed routing; as 25a, with the read select on a tree of its own under delay buffers
+     - −60.0 (global route)
+     - −3,790
+     - −23.0
+     - 0
+     - 1,068
+     - 11,363
+   * - 25c
+     - trial
+     - ECO round; early registers as negative pin latencies built by the tree builder, repair to 15 ps (6 threads)
+     - +19.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 10,520
+   * - 26
+     - 60a9454
+     - ECO round from an empty build (select lead 40 ps, repair to 15 ps)
+     - +18.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 10,408
+   * - 26, second
+     - trial
+     - ECO round with a 70 ps select lead and the repair to 15 ps
+     - −52.2
+     - −177
+     - +7.8
+     - 0
+     - 0
+     - 10,791
+   * - 26, final
+     - fba5647
+     - ECO round with the 70 ps select lead and the repair to 25 ps (only the round run again)
+     - +33.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 10,898
+   * - 27
+     - 69f9f29
+     - make signoff from a clean checkout: flow, views, sign-off with --record, own checks
+     - +31.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 10,782 (sign-off)
 
 Records:
 
@@ -264,17 +327,15 @@ Records:
 - ``run_018_clean_signoff.rst``: make signoff from a clean checkout, and the release run
 - ``run_021_closure.rst``: scan hop slew, supply pins, chain ends and the ECO round
 - ``run_022_clean_signoff.rst``: make signoff from a clean checkout, and the release run
+- ``run_025_closure.rst``: scheduled skew for the stage band, overflow, scan_en in shift, memory clock slew, mutants
+- ``run_027_clean_signoff.rst``: make signoff from a clean checkout, and the test command
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
 The test command (``bash .ci/run``, with ``CI=true``, an empty HOME and no
-FLOW_HOME in the environment) ran from a fresh clone of commit f3f9019 in
-40 minutes and passed, against 46 minutes in the last stop: the bench and
-mutant runs (mutants 2 of 2) go beside synthesis and the flow, and the
-routed netlist proved equal to the RTL (exit 0). The flow rebuilt run 17's
-design (ECO +6.0 ps, +8.6 ps hold, no router marker), and the floorplan
-step passed only on its listed supply-pin miss. Two earlier tries of the
-parallel CI stopped in the flow's floorplan stage (the flow's makefile
-under a shared job server) and at the placed picture (FLOW_HOME not set),
-both mended in tools/. The 30-minute aim is missed: sign-off's layout
-checks on the routed design take 24 minutes after the 16-minute flow.
+FLOW_HOME in the environment) ran from a fresh clone of commit 69f9f29 in
+46 minutes and passed, with run 27's whole sign-off running beside it on
+the same cores: the bench and mutant runs go beside synthesis and the flow,
+the flow rebuilt run 26's final design, the floorplan check passed all its
+items, sign-off's layout and timing checks passed, and the routed netlist
+proved equal to the RTL (exit 0). The 30-minute aim is missed.
