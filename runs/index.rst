@@ -308,6 +308,15 @@ something.
      - 0
      - 0
      - 10,782 (sign-off)
+   * - 28
+     - 69f9f29
+     - sign-off --release on the run-27 build, with run 27's record
+     - +31.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 10,782 (sign-off)
 
 Records:
 
@@ -328,7 +337,7 @@ Records:
 - ``run_021_closure.rst``: scan hop slew, supply pins, chain ends and the ECO round
 - ``run_022_clean_signoff.rst``: make signoff from a clean checkout, and the release run
 - ``run_025_closure.rst``: scheduled skew for the stage band, overflow, scan_en in shift, memory clock slew, mutants
-- ``run_027_clean_signoff.rst``: make signoff from a clean checkout, and the test command
+- ``run_027_clean_signoff.rst``: make signoff from a clean checkout, the release run and the test command
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 

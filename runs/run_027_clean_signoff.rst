@@ -1,5 +1,5 @@
-Run 27: make signoff from a clean checkout
-==========================================
+Run 27: make signoff from a clean checkout, and the release run
+===============================================================
 
 A fresh clone of commit 69f9f29 beside the project's folder, with
 ``build/`` linked to an empty cache folder, ran
@@ -33,6 +33,14 @@ cycles) and the read-back of the views. They failed one item, the
     over: clk_core port register skew 35.3 ps, limit 30.0 ps   (FF)
 
 so ``make signoff`` exited 1. The miss stands in ``signoff/pending``.
+
+The release run (run 28) was ``signoff run signoff/sce.toml --release`` on
+the same build, with run 27's record in ``runs/signoff.csv``, in 58
+minutes::
+
+    SIGNOFF PASS sce: 31 passed; not applicable: frozen, antenna, levels
+
+The record check compared 16 figures with run 27's and passed.
 
 The test command (``bash .ci/run`` with ``CI=true`` and an empty HOME)
 ran from a fresh clone of 69f9f29 under ``/var/cache`` at the same time
