@@ -347,4 +347,6 @@ FLOW_HOME in the environment) ran from a fresh clone of commit 69f9f29 in
 the same cores: the bench and mutant runs go beside synthesis and the flow,
 the flow rebuilt run 26's final design, the floorplan check passed all its
 items, sign-off's layout and timing checks passed, and the routed netlist
-proved equal to the RTL (exit 0). The 30-minute aim is missed.
+proved equal to the RTL (exit 0). From a fresh clone of f0470c8 (the same
+code, with run 27's records) it passed in 37 minutes, the release run's
+last 15 minutes beside it. The 30-minute aim is missed.

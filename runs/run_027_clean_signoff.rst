@@ -48,3 +48,7 @@ and passed in 2,779 s: model checks, bench, coverage and mutants, synthesis
 and its equivalence, the flow, the early sign-off and the floorplan check
 on the placed design, sign-off's layout and timing checks on the routed
 design, and the proof of the routed netlist against the RTL (exit 0).
+
+The test command ran again from a fresh clone of f0470c8, which adds only
+run 27's records, and passed in 2,233 s, with the release run's design
+rule check beside it for the first 15 minutes.
