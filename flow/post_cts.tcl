@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 source $::env(SCE_SDC_FILE)
 estimate_parasitics -placement
 
-# Clock arrival at a pin, midway between early and late, at the slow corner
-proc sce_arrival {pin_name} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}
+# Clock arrival at a pin, midway between early and late
+proc sce_arrival {pin_name {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin_name]}
   if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clk_core arrival at $pin_name"
   }
@@ -267,15 +267,6 @@ foreach sink $sinks {
   puts [format "Memory clock: %-45s %7.1f ps, lead %5.1f ps" $macro $arrival [expr {$register_mean - $arrival}]]
 }
 
-# Clock arrival at a pin at either corner
-proc sce_arrival_at {pin_name scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin_name]}
-  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk_core arrival at $pin_name"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 # Report the leads that the tree gave
 foreach rank {1 2} name {select gather} {
   foreach scene {slow fast} {
@@ -283,7 +274,7 @@ foreach rank {1 2} name {select gather} {
     set count 0
     foreach flop $early_flops {
       if {[early_rank $flop] != $rank} continue
-      set total [expr {$total + [sce_arrival_at [$flop getName]/CLK $scene]}]
+      set total [expr {$total + [sce_arrival [$flop getName]/CLK $scene]}]
       incr count
     }
     puts [format "Early registers: %d %s registers, lead %.1f ps at the %s corner" $count $name \
@@ -304,7 +295,7 @@ foreach flop $early_flops {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} continue
     set next [$iterm getInst]
-    set lead [expr {[sce_arrival_at [$next getName]/CLK fast] - [sce_arrival_at [$flop getName]/CLK fast]}]
+    set lead [expr {[sce_arrival [$next getName]/CLK fast] - [sce_arrival [$flop getName]/CLK fast]}]
     if {$lead <= $::env(HOLD_SLACK_MARGIN)} continue
     set stages [expr {int(ceil(($lead + 2 * $::env(HOLD_SLACK_MARGIN)) / 10.0))}]
     lassign [$next getLocation] x y
