@@ -263,6 +263,24 @@ something.
      - 0
      - 1,068
      - 11,363
+   * - 25b, M2 reserve
+     - trial
+     - global route; 25b with the 5% M2 reserve put back, to tell the two changes apart
+     - −6.6 (global route)
+     - −20
+     - −17.6
+     - 2
+     -
+     - 11,243
+   * - 25d
+     - trial
+     - ECO round; 25a with no M2 reserve and the repair to 15 ps
+     - +14.9
+     - 0
+     - −10.7
+     - 0
+     - 0
+     - 10,759
    * - 25c
      - trial
      - ECO round; early registers as negative pin latencies built by the tree builder, repair to 15 ps (6 threads)
@@ -290,6 +308,24 @@ something.
      - 0
      - 0
      - 10,791
+   * - 26, third
+     - trial
+     - ECO round with a 55 ps select lead and the repair to 15 ps
+     - −28.2
+     - −118
+     - +10.1
+     - 0
+     - 0
+     - 11,060
+   * - 26, fourth
+     - trial
+     - ECO round with the 40 ps select lead and the repair to 25 ps; band 105.8 ps, bank 11's clock pin 75.9 ps at SS
+     - +24.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 10,408
    * - 26, final
      - fba5647
      - ECO round with the 70 ps select lead and the repair to 25 ps (only the round run again)

@@ -45,9 +45,29 @@ it. Three ways of building the lead were tried:
 Run 26 first took 25c with a 40 ps select lead and read a band of 106.7
 ps: the read select's worst path runs from the core reset register through
 its reset gate, and the ECO round's repair made that path 35 ps faster
-than in 25c (124.8 against 88.3 ps). The select lead was raised to 70 ps,
-which the tree built as 61.3 ps at SS and 36.3 ps at FF (the gather:
-158.7 and 107.3 ps).
+than in 25c (124.8 against 88.3 ps). Three further runs settled the
+select lead and the repair margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Select lead, repair margin
+     - Result after the ECO round
+   * - 70 ps, 15 ps
+     - bank write data at -52.2 ps after the round's new routes
+   * - 55 ps, 15 ps
+     - -28.2 ps worst setup (its paths were not read)
+   * - 40 ps, 25 ps
+     - +24.8 ps, but band 105.8 ps (read select 130.5 ps) and bank 11's clock pin at 75.9 ps at SS
+   * - 70 ps, 25 ps
+     - +33.2 ps, band 58.1 ps, every memory clock pin within 60 ps
+
+The last was kept. The tree built the leads as 61.3 ps at SS and 36.3 ps
+at FF (the gather: 158.7 and 107.3 ps). Trial 25d (the gather gates moved
+after the tree, no M2 reserve) ended with -10.7 ps of hold, and 25b with
+the M2 reserve put back still stopped at -17.6 ps of hold, so the
+moved read select, not the reserve, broke 25b.
 
 In shift each chain threads its early registers as one run, select
 registers first, so that only the hop out of the run needs hold delay
