@@ -52,3 +52,10 @@ design, and the proof of the routed netlist against the RTL (exit 0).
 The test command ran again from a fresh clone of f0470c8, which adds only
 run 27's records, and passed in 2,233 s, with the release run's design
 rule check beside it for the first 15 minutes.
+
+After commit f1101cf, which merged two copies of a clock-arrival procedure
+in the post-tree hook, the test command ran from a fresh clone of 55527a1
+with nothing else running and passed in 2,598 s. Its final DEF and
+netlist are byte for byte those of run 27. A first try stopped in the ECO
+round when the cache disk filled (no space left for the SPEF), and passed
+after old build folders were removed.
