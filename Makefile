@@ -7,6 +7,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 FINAL_DIR := build/sce/final
 
+# Core period of the layout
+include flow/grade.mk
+
 # Tool rules
 include $(sort $(wildcard tools/*.mk))
 

@@ -1,7 +1,21 @@
 # Cusimanse-SCE functional mode
 
+# Core period
+# One file serves both speed grades. The core period in ps comes from the
+# variable SCE_CORE_PERIOD, which sign-off sets for each mode (678 for the
+# 1.475 GHz grade, 625 for the 1.6 GHz grade) and the layout flow from its
+# settings. Every bound of one core period below derives from it. Without
+# it the constraints stop, since no grade is meant.
+if {[info exists ::SCE_CORE_PERIOD]} {
+    set core_period $::SCE_CORE_PERIOD
+} elseif {[info exists ::env(SCE_CORE_PERIOD)]} {
+    set core_period $::env(SCE_CORE_PERIOD)
+} else {
+    error "SCE_CORE_PERIOD is not set: the constraints need the core period of a speed grade"
+}
+
 # Clocks
-create_clock -name clk_core -period 678 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 4000 [get_ports clk_ring]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -49,11 +63,13 @@ set_output_delay {*}$core_edge -max 340 $compound_outputs
 set_output_delay {*}$core_edge -min 0 $compound_outputs
 
 # clk_core: scan chains
-# The chain ends are held to a fifth of the period in this mode as in shift,
-# because the last flop of each chain drives its port in every mode.
-set_input_delay {*}$core_edge -max 135 [get_ports {scan_core_in[*]}]
+# The chain ends are held to a fifth of the core period in this mode (135 ps
+# at 678, 125 at 625), because the last flop of each chain drives its port
+# in every mode and carries no function here.
+set chain_end [expr {int($core_period / 5.0)}]
+set_input_delay {*}$core_edge -max $chain_end [get_ports {scan_core_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_core_in[*]}]
-set_output_delay {*}$core_edge -max 135 [get_ports {scan_core_out[*]}]
+set_output_delay {*}$core_edge -max $chain_end [get_ports {scan_core_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_core_out[*]}]
 
 # clk_ring: register ring
@@ -73,7 +89,7 @@ set_output_delay {*}$ring_edge -min 0 [get_ports scan_ring_out]
 # Resets
 # Each reset pin is asynchronous and feeds only the first stage of the two-flop
 # synchronizer of its own clock, so the wire is bounded to one core period.
-set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # Hold has no meaning for an asynchronous pin
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # Tie each reset pin to its own clock, so that the timer counts the first
@@ -85,10 +101,10 @@ set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 # Every path from the ring domain ends in a synchronizer or in the shadow
 # registers, which load on the synchronized acknowledge while the staged set
 # stands still. Bound these paths to one core period in place of the clock relation.
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Request and error flags into the ring domain end in synchronizers
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

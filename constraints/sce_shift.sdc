@@ -1,5 +1,19 @@
 # Cusimanse-SCE scan shift mode
 
+# Core period
+# One file serves both speed grades. The core period in ps comes from the
+# variable SCE_CORE_PERIOD, which sign-off sets for each mode (678 for the
+# 1.475 GHz grade, 625 for the 1.6 GHz grade) and the layout flow from its
+# settings. Every bound of one core period below derives from it. Without
+# it the constraints stop, since no grade is meant.
+if {[info exists ::SCE_CORE_PERIOD]} {
+    set core_period $::SCE_CORE_PERIOD
+} elseif {[info exists ::env(SCE_CORE_PERIOD)]} {
+    set core_period $::env(SCE_CORE_PERIOD)
+} else {
+    error "SCE_CORE_PERIOD is not set: the constraints need the core period of a speed grade"
+}
+
 # Clocks
 # The tester drives both clocks from one timing generator at 100 MHz and
 # raises clk_ring half a period after clk_core, so they are synchronous in
@@ -53,8 +67,10 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # Resets
 # Each reset pin is asynchronous and feeds only the first stage of the two-flop
-# synchronizer of its own clock, so the wire is bounded to one core period.
-set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# synchronizer of its own clock, so the wire is bounded to one core period
+# of the grade (the functional period, not the 10 ns shift clock), as in
+# functional mode.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # Hold has no meaning for an asynchronous pin
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # Tie each reset pin to its own clock, so that the timer counts the first

@@ -8,6 +8,7 @@ FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # Netlist and constraints
+include $(FLOW_DIR)/grade.mk
 export SYNTH_NETLIST ?= $(PROJECT_DIR)/build/sce/synth/sce.v
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/sce_func.sdc

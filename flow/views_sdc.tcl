@@ -11,5 +11,6 @@ source $::env(PNR_VIEWS)/sce_views_$mode.sdc
 
 # Write the constraints as read on the routed block
 # The port budgets then name their reference register by its pin.
-write_sdc -no_timestamp $::env(PNR_VIEWS)/sce_$mode.sdc
-puts "Constraints of mode $mode written to $::env(PNR_VIEWS)/sce_$mode.sdc"
+set view $::env(PNR_VIEWS)/$::env(SCE_VIEW_NAME)_$mode.sdc
+write_sdc -no_timestamp $view
+puts "Constraints of mode $mode at $::env(SCE_CORE_PERIOD) ps written to $view"
