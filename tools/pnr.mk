@@ -45,7 +45,7 @@ PNR_COMMAND = $(PNR_WORK)/pnr_command.txt
 
 # Stage inputs, each with the results that a change in them removes
 PNR_STAGES = \
-  synth:1_synth.odb:$(PNR_RESULTS)/1_2_yosys.v,$(PNR_RESULTS)/1_2_yosys.sdc,flow/config.mk,$(PNR_SETTINGS),$(PNR_COMMAND) \
+  synth:1_synth.odb:$(PNR_RESULTS)/1_2_yosys.v,$(PNR_RESULTS)/1_2_yosys.sdc,flow/config.mk,flow/grade.mk,$(PNR_SETTINGS),$(PNR_COMMAND) \
   floorplan:2_1_floorplan.odb:flow/scan_swap.tcl \
   macros:2_2_floorplan_macro.odb:flow/macros.tcl \
   tapcell:2_3_floorplan_tapcell.odb:flow/tapcell.tcl \
@@ -184,6 +184,8 @@ PNR_VIEWS ?= $(CURDIR)/build/sce/views
 VIEWS_COMMITTED ?= $(CURDIR)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
+# Each grade gets its own SDC views: name and core period in ps
+VIEW_GRADES = sce:678 sce_1600:625
 views:
 	@test -f $(PNR_FINAL)/sce.odb || { echo "pnr: run make -f tools/pnr.mk final (or eco) first"; exit 1; }
 	@echo "pnr: hand-off views into $(PNR_VIEWS)"
@@ -197,11 +199,14 @@ views:
 	    RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_liberty_$$corner run \
 	    > $(PNR_VIEWS)/liberty_$$corner.log 2>&1 || { tail -20 $(PNR_VIEWS)/liberty_$$corner.log; exit 1; }; \
 	done
-	for mode in $(VIEW_MODES); do \
-	  echo "pnr: constraints of mode $$mode"; \
-	  $(PNR_MAKE) PNR_FINAL=$(PNR_FINAL) PNR_VIEWS=$(PNR_VIEWS) SCE_VIEW_MODE=$$mode \
-	    RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run \
-	    > $(PNR_VIEWS)/sdc_$$mode.log 2>&1 || { tail -20 $(PNR_VIEWS)/sdc_$$mode.log; exit 1; }; \
+	for grade in $(VIEW_GRADES); do \
+	  name=$${grade%%:*}; period=$${grade#*:}; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "pnr: constraints of $$name, mode $$mode, core period $$period ps"; \
+	    $(PNR_MAKE) PNR_FINAL=$(PNR_FINAL) PNR_VIEWS=$(PNR_VIEWS) SCE_VIEW_MODE=$$mode SCE_VIEW_NAME=$$name \
+	      SCE_CORE_PERIOD=$$period RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${name}_$$mode run \
+	      > $(PNR_VIEWS)/sdc_$${name}_$$mode.log 2>&1 || { tail -20 $(PNR_VIEWS)/sdc_$${name}_$$mode.log; exit 1; }; \
+	  done; \
 	done
 	@echo "pnr: abstract, netlist and SPEF"
 	$(PNR_MAKE) PNR_FINAL=$(PNR_FINAL) PNR_VIEWS=$(PNR_VIEWS) \
@@ -210,7 +215,7 @@ views:
 	python3 scripts/lef_outline.py $(PNR_VIEWS)/sce.lef $(PNR_FINAL)/sce.def
 	python3 scripts/lef_clip_outline.py $(PNR_VIEWS)/sce.lef
 	sed -i '1{/generated-by: /d}' $(PNR_VIEWS)/sce.lef $(PNR_VIEWS)/sce_ss.lib $(PNR_VIEWS)/sce_tt.lib \
-	  $(PNR_VIEWS)/sce_ff.lib $(PNR_VIEWS)/sce_func.sdc $(PNR_VIEWS)/sce_shift.sdc
+	  $(PNR_VIEWS)/sce_ff.lib $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(PNR_VIEWS)/$(firstword $(subst :, ,$(grade)))_$(mode).sdc))
 	cp $(PNR_FINAL)/sce.gds $(PNR_VIEWS)/sce.gds
 	@ls -l $(PNR_VIEWS)
 
@@ -220,7 +225,8 @@ views:
 views-update:
 	@mkdir -p $(VIEWS_COMMITTED)
 	cp $(PNR_VIEWS)/sce.lef $(PNR_VIEWS)/sce_ss.lib $(PNR_VIEWS)/sce_tt.lib $(PNR_VIEWS)/sce_ff.lib \
-	  $(PNR_VIEWS)/sce_func.sdc $(PNR_VIEWS)/sce_shift.sdc $(VIEWS_COMMITTED)/
+	  $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(PNR_VIEWS)/$(firstword $(subst :, ,$(grade)))_$(mode).sdc)) \
+	  $(VIEWS_COMMITTED)/
 	@ls -l $(VIEWS_COMMITTED)
 
 # Read the views back

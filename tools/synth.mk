@@ -29,7 +29,7 @@ synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 $(SYNTH_DIR)/inputs.sha256: always-hash
 	@python3 scripts/hash_inputs.py $@ --text "$(SYNTH_SETTINGS)" \
-	    $(SYNTH_DESIGN) $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl $(SYNTH_LIBS)
+	    $(SYNTH_DESIGN) $(SYNTH_RTL) $(SYNTH_SDC) flow/grade.mk tools/synth.tcl /opt/signoff/sdc.tcl $(SYNTH_LIBS)
 
 $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(SYNTH_TOP) from $(SYNTH_DESIGN), log in $(SYNTH_DIR)/synth.log"
