@@ -35,9 +35,16 @@ the polygon is dropped with a warning and the placer sees the whole box.
 Add the layer (``LAYER OVERLAP`` with ``TYPE OVERLAP``) to your copy of the
 technology LEF.
 
-Over the L, the abstract obstructs most of M1 to M7, and M8 and M9 over
-the block's own supply straps. Plan the top's routes across the L on M8
-and M9, between those straps.
+The abstract is a cover abstract: M1 to M7 are obstructed over the whole
+L, except for a gap of the layer's minimum spacing around each signal pin
+that opens at the block edge, so the top reaches each pin from outside and
+routes nothing else over the block on those layers. The obstruction within
+72 nm of a pin is marked with the layer's minimum width
+(``DESIGNRULEWIDTH``), because the ASAP7 technology LEF otherwise asks for
+wide-metal spacing from it and the pins could not be reached. M8 and M9
+are obstructed only over the block's own supply straps, and every shape,
+the M9 supply pins included, lies inside the L; plan the top's routes
+across the L on M8 and M9, between those straps.
 
 Views
 -----
@@ -72,10 +79,13 @@ and SPEF with ``sce_shift.sdc``.
 ``make views-check`` reads the views back, each in a session of its own.
 It places the abstract in a small top and compares its outline, pins and
 layers with the final layout, and checks that the notch is open on M1 to
-M7. It then times each Liberty model under a wrapper, and compares the
-setup and hold slack through 34 port figures (``si_*``, ``frame_start``,
-``co_*`` and ``ring_*``) with the routed block at the same corner and with
-the same constraints. The tolerance is 2 ps; run 27's own checks ran it
+M7, that every shape lies inside the L, that the clock pins are
+``USE CLOCK``, that no layer but M1 to M9, V1 to V8 and the outline is
+present, and that M1 to M7 are obstructed over at least 95% of the L with
+each signal pin clear by the minimum spacing. It then times each Liberty
+model under a wrapper, and compares the setup and hold slack through 34
+port figures (``si_*``, ``frame_start``, ``co_*`` and ``ring_*``) with the
+routed block at the same corner and with the same constraints. The tolerance is 2 ps; run 27's own checks ran it
 on the views of run 26, and every port figure agreed within 0.9 ps at
 SS, TT and FF.
 

@@ -81,6 +81,58 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
+# Pieces of a rectangle inside the outline's columns
+proc clip {rect boxes} {
+  lassign $rect x0 y0 x1 y1
+  set pieces {}
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set cx0 [expr {max($x0, $bx0)}]
+    set cy0 [expr {max($y0, $by0)}]
+    set cx1 [expr {min($x1, $bx1)}]
+    set cy1 [expr {min($y1, $by1)}]
+    if {$cx0 < $cx1 && $cy0 < $cy1} {
+      lappend pieces [list $cx0 $cy0 $cx1 $cy1]
+    }
+  }
+  return $pieces
+}
+
+proc area {rect} {
+  lassign $rect x0 y0 x1 y1
+  expr {($x1 - $x0) * wide($y1 - $y0)}
+}
+
+# Area of the union of rectangles: in each band between y edges, the x
+# intervals of the rectangles that span it, joined
+proc union_area {rects} {
+  set ys [lsort -integer -unique [concat {*}[lmap rect $rects {list [lindex $rect 1] [lindex $rect 3]}]]]
+  set total 0
+  foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+    set spans {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$y0 <= $low && $high <= $y1} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set reach {}
+    set length 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {$reach eq "" || $x0 > $reach} {
+        set length [expr {$length + $x1 - $x0}]
+        set reach $x1
+      } elseif {$x1 > $reach} {
+        set length [expr {$length + $x1 - $reach}]
+        set reach $x1
+      }
+    }
+    set total [expr {$total + $length * wide($high - $low)}]
+  }
+  return $total
+}
+
 # Read the technology with its OVERLAP layer, and the abstract
 read_lef $::env(SCE_CHECK_TECH_LEF)
 read_lef -library $::env(SCE_CHECK_VIEWS)/sce.lef
@@ -178,7 +230,130 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   report [expr {$count == 0}] "notch open on $layer: $count obstructions[expr {$count ? " (first at $first um)" : ""}]"
 }
 
+# Every shape inside the L
+set outside {}
+set shape_count 0
+foreach box [$master getObstructions] {
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  incr shape_count
+  if {[tcl::mathop::+ 0 {*}[lmap piece [clip $rect $inside] {area $piece}]] != [area $rect]} {
+    lappend outside "[[$box getTechLayer] getName] obstruction [lmap value $rect {expr {$value / 1000.0}}]"
+  }
+}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      incr shape_count
+      if {[tcl::mathop::+ 0 {*}[lmap piece [clip $rect $inside] {area $piece}]] != [area $rect]} {
+        lappend outside "pin [$mterm getName] [[$box getTechLayer] getName] [lmap value $rect {expr {$value / 1000.0}}]"
+      }
+    }
+  }
+}
+report [expr {[llength $outside] == 0}] \
+  "shapes inside the L: [llength $outside] of $shape_count outside[expr {[llength $outside] ? " (first: [lindex $outside 0] um)" : ""}]"
+
+# Clock pins
+set clock_faults {}
+foreach name {clk_core clk_ring} {
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    lappend clock_faults "$name missing"
+  } elseif {[$mterm getSigType] ne "CLOCK"} {
+    lappend clock_faults "$name USE [$mterm getSigType]"
+  }
+}
+report [expr {[llength $clock_faults] == 0}] \
+  "clock pins USE CLOCK: [expr {[llength $clock_faults] ? [join $clock_faults {, }] : {clk_core, clk_ring}}]"
+
+# Layers: the routing and cut layers M1 to M9 and V1 to V8, and the outline
+# on OVERLAP in the obstructions. The abstract's text is read, so that a
+# layer statement without shapes or on a layer missing from the technology
+# counts too.
+set file [open $::env(SCE_CHECK_VIEWS)/sce.lef]
+set text [read $file]
+close $file
+set allowed {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+set base {}
+set in_obs 0
+foreach line [split $text \n] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "OBS"} {
+    set in_obs 1
+  } elseif {[lindex $words 0] eq "PIN"} {
+    set in_obs 0
+  } elseif {[lindex $words 0] eq "LAYER"} {
+    set layer [string trimright [lindex $words 1] ";"]
+    if {$layer ni $allowed && !($in_obs && $layer eq "OVERLAP")} {
+      dict incr base $layer
+    }
+  }
+}
+report [expr {[dict size $base] == 0}] \
+  "no base layers: [expr {[dict size $base] ? "[join [lmap {layer count} $base {expr {"$layer ($count statements)"}}] {, }]" : "only [join $allowed {, }] and the outline on OVERLAP"}]"
+
+# M1 to M7 covered over the L, but for the gaps at the pins. The sum of the
+# clipped areas bounds the union from above and settles most layers at once.
+set least 0.95
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  set pieces {}
+  foreach rect [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
+    lappend pieces {*}[clip $rect $inside]
+  }
+  set covered [tcl::mathop::+ 0 {*}[lmap piece $pieces {area $piece}]]
+  set bound "at most "
+  if {$covered >= $least * $outline_area} {
+    set covered [union_area $pieces]
+    set bound ""
+  }
+  report [expr {$covered >= $least * $outline_area}] \
+    "$layer covered over the L: $bound[format %.3f [expr {100.0 * $covered / $outline_area}]]% in [llength $pieces] rectangles, at least [expr {100 * $least}]% asked"
+}
+
+# Pins on M1 to M7 clear of obstructions on their layer by its minimum spacing
+set buried {}
+set tech [$db getTech]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M1 M2 M3 M4 M5 M6 M7} || ![dict exists $obstructions $layer]} {
+        continue
+      }
+      set spacing [[$box getTechLayer] getSpacing]
+      set reach [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+      foreach rect [dict get $obstructions $layer] {
+        if {[overlaps $reach $rect]} {
+          lappend buried "[$mterm getName] on $layer"
+          break
+        }
+      }
+    }
+  }
+}
+report [expr {[llength $buried] == 0}] \
+  "signal pins clear of obstructions on their layer by its minimum spacing: [llength $buried] not[expr {[llength $buried] ? " ([lrange $buried 0 2])" : ""}]"
+
 # Pins against the block, as placed in the top
+# The abstract clips its pins to the L (the supply straps overhang the edge),
+# so the block's shapes are clipped alike before they are compared.
+set clipped 0
+dict for {name boxes} $pin_boxes {
+  set kept {}
+  foreach box $boxes {
+    set pieces [lmap piece [clip [lrange $box 1 4] $inside] {list [lindex $box 0] {*}$piece}]
+    if {$pieces ne [list $box]} {
+      incr clipped
+    }
+    lappend kept {*}$pieces
+  }
+  dict set pin_boxes $name $kept
+}
+puts "views_check_lef: $clipped pin shapes of the block clipped to the L for the comparison"
 set seen {}
 set pin_faults {}
 set notch_pins {}
