@@ -19,11 +19,16 @@ set spef_file [setting SCE_SPEF ""]
 set sdc_file [setting SCE_SDC constraints/sce_func.sdc]
 set table_file [setting SCE_TABLE runs/stage_slack.rst]
 set band_limit [setting SCE_BAND_PS 100]
+set period [setting SCE_CORE_PERIOD ""]
+set beside [setting SCE_BESIDE ""]
 set platform [setting SCE_PLATFORM [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 foreach file [list $def_file $sdc_file] {
     if {$file eq "" || ![file readable $file]} {
         fail "cannot read '$file' (set SCE_DEF and SCE_SDC)"
     }
+}
+if {![string is double -strict $period]} {
+    fail "no core period in SCE_CORE_PERIOD"
 }
 if {$spef_file ne "" && ![file readable $spef_file]} {
     fail "cannot read SPEF '$spef_file'"
@@ -190,7 +195,7 @@ puts $out ""
 puts $out "Per-stage setup slack"
 puts $out "====================="
 puts $out ""
-puts $out "Worst setup slack of each pipeline stage in functional mode at SS (678 ps),"
+puts $out "Worst setup slack of each pipeline stage in functional mode at SS ($period ps),"
 puts $out "with [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}] and $parasitics, on $source."
 puts $out "Endpoints are grouped by the ``_s<N>`` stage of their register. The"
 puts $out "valid, group, row and restart registers of the sequencing are left out."
@@ -207,6 +212,9 @@ puts $out $rule
 puts $out ""
 puts $out [format "The stages span %.1f ps, from %.1f to %.1f ps, against a band of %s ps." \
                $band $lowest $highest $band_limit]
+if {$beside ne ""} {
+    puts $out $beside
+}
 close $out
 puts "measure_stage_slack: table written to $table_file"
 
@@ -214,6 +222,7 @@ puts "measure_stage_slack: table written to $table_file"
 foreach row $rows {
     puts [format "  %-8s %-40s %8s" {*}[lrange $row 0 2]]
 }
+puts [format "FIGURE core_period_ps %s" $period]
 puts [format "FIGURE stage_slack_worst_ps %.1f" $lowest]
 puts [format "FIGURE stage_slack_best_ps %.1f" $highest]
 puts [format "FIGURE stage_slack_band_ps %.1f" $band]

@@ -54,7 +54,7 @@ if {$source eq "block"} {
 }
 
 # Constrain both alike, from the clock ports
-create_clock -name clk_core -period 678 [get_ports clk_core]
+create_clock -name clk_core -period $::env(SCE_CORE_PERIOD) [get_ports clk_core]
 create_clock -name clk_ring -period 4000 [get_ports clk_ring]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
