@@ -507,23 +507,40 @@ buffer tree.
 Timing budgets
 --------------
 
+The layout is closed at the 1.6 GHz grade's 625 ps and judged at both
+grades. The budgets below are at SS.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 38 38
 
-   * - Path (SS, 678 ps)
-     - Budget
+   * - Path
+     - 1.475 GHz (678 ps)
+     - 1.6 GHz (625 ps)
    * - Bank read
-     - 678 − 20 uncertainty − 240 SRAM (218 + 10%) − 25 setup + 50 bank clock lead = 443 ps for 270 um and the mux
+     - 678 − 20 uncertainty − 240 SRAM (218 + 10%) − 25 setup + 45 bank clock lead = 438 ps for 270 um and the mux
+     - 625 − 20 − 240 − 25 + 45 = 385 ps
    * - Bank write and address
-     - 678 − 20 − 55 SRAM setup − 50 lead − 80 clock-to-output = 470 ps for the wire from a pair's copy to its two banks
+     - 678 − 20 − 55 SRAM setup − 45 lead − 80 clock-to-output = 478 ps for the wire from a pair's copy to its two banks
+     - 625 − 20 − 55 − 45 − 80 = 425 ps
    * - Sample input
      - 678 − 270 − 20 − 25 = 363 ps to a register at the west edge
+     - 625 − 270 − 20 − 25 = 310 ps
    * - Compound output
      - 678 − 340 − 20 − 50 = 268 ps from a register at the east edge
+     - 625 − 340 − 20 − 50 = 215 ps
 
-The bank clocks lead the register clock by about 50 ps, which gives the
-read path what the SRAMs' input hold takes.
+The port budgets stay in ns at both grades, because the neighbours'
+delays do not scale with the period, so the port paths lose the whole
+53 ps.
+
+The bank clocks lead the register clock by 45 ps, which splits the bank
+loop evenly at 625 ps. Release 1.1 (run 27) had a lead of 28.7 ps on
+sign-off's extraction, where the bank read missed 625 ps by 21.5 ps and
+the bank write kept 9.9 ps, so the loop was 11.6 ps short and a lead
+15.7 ps longer evens it. The flow sets the lead on global routes, where
+run 27's came out 7 ps shorter than on sign-off's extraction, and the
+flow's own extraction now prices the vias as sign-off's does.
 
 Two register groups are clocked early on purpose, so that every lane and
 bank stage keeps its worst setup slack at SS within the 100 ps band. The

@@ -81,8 +81,11 @@ export SCE_SDC_FILE := $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SCE_MACRO_CLOCK_LEAD = 50
-export SCE_MACRO_CLOCK_ROUTE_GAIN = 20
+# The memory clock lead is set on global routes, where run 27's came out
+# 7 ps shorter than on sign-off's extraction of its routes (specification,
+# section Timing budgets).
+export SCE_MACRO_CLOCK_LEAD = 45
+export SCE_MACRO_CLOCK_ROUTE_GAIN = 7
 # Scheduled skew of the write gather and the read select (specification,
 # section Timing budgets)
 export SCE_GATHER_CLOCK_LEAD = 170

@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # timed the block without wire parasitics after extract_parasitics alone
 # (+7.2 ps where the flow's final report and sign-off read -10.3 and
 # -24.1 ps), so its slew and slack checks saw no wires.
+source [file join [file dirname [info script]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 proc eco_extract {label} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build core grid
 # The M5 offset puts a strap pair within 5 um of the row ends west of the
 # difference map and at the east die edge, where rails are fed from one side
-# only.
+# only. Most of the drop lies in the rails between M5 straps, so M5 runs at
+# two thirds of the upper straps' pitch: in the grid analysis of the placed
+# block a 7.2 um pitch cut the worst drop to 66% of the 10.8 um pitch's, and
+# 5.4 um to 47%, but left 21 shorts next to bank 3 in detailed routing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 5.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0

@@ -71,6 +71,10 @@ proc glue_synchronizers {order} {
 # registers as one run, at the place of the first, which leaves one such hop
 # to a chain.
 proc early_rank {inst} {
+  # Cloning leaves inverters named after their register, which have no clock
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
   set name [$inst getName]
   if {[regexp {^u_compound\.read_select_s2\\?\[} $name]} {
     return 1

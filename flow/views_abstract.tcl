@@ -11,6 +11,7 @@ write_abstract_lef $::env(PNR_VIEWS)/sce.lef
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $::env(PNR_VIEWS)/sce.v
 
 # Extract and write parasitics
+source [file join [file dirname [info script]] via_resistance.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(PNR_VIEWS)/sce.spef
 puts "Views written to $::env(PNR_VIEWS)"
