@@ -54,7 +54,7 @@ PNR_STAGES = \
   stitch:3_3_place_gp.odb:flow/scan_stitch.tcl,flow/mouths.tcl,flow/mouths_clear.tcl \
   cts:4_1_cts.odb:flow/cts.tcl,flow/post_cts.tcl,flow/clone.tcl \
   grt:5_1_grt.odb:flow/grt.tcl \
-  final:6_1_fill.odb:flow/final_report.tcl
+  final:6_1_fill.odb:flow/final_report.tcl,flow/via_resistance.tcl
 
 .PHONY: pnr-inputs floorplan place placed-image pnr-clean cts route final eco views views-update
 
@@ -176,8 +176,10 @@ final-export:
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output.
-# The abstract obstructs its whole bounding box, notch included, so its
-# obstructions are clipped to the L after the outline is added.
+# The tool's abstract is a dump of the layout's shapes over the whole bounding
+# box; after the outline is added, lef_cover.py makes it a cover abstract:
+# M1 to M7 obstructed over the L but at the pins, the supply grid on M8 and
+# M9, every shape clipped to the L, the clock pins USE CLOCK.
 # laypnr heads each file with a generated-by line naming itself; the line is
 # dropped so that the views handed over name no tool.
 PNR_VIEWS ?= $(CURDIR)/build/sce/views
@@ -213,7 +215,7 @@ views:
 	  RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract run \
 	  > $(PNR_VIEWS)/abstract.log 2>&1 || { tail -20 $(PNR_VIEWS)/abstract.log; exit 1; }
 	python3 scripts/lef_outline.py $(PNR_VIEWS)/sce.lef $(PNR_FINAL)/sce.def
-	python3 scripts/lef_clip_outline.py $(PNR_VIEWS)/sce.lef
+	python3 scripts/lef_cover.py $(PNR_VIEWS)/sce.lef $(PNR_FINAL)/sce.def
 	sed -i '1{/generated-by: /d}' $(PNR_VIEWS)/sce.lef $(PNR_VIEWS)/sce_ss.lib $(PNR_VIEWS)/sce_tt.lib \
 	  $(PNR_VIEWS)/sce_ff.lib $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(PNR_VIEWS)/$(firstword $(subst :, ,$(grade)))_$(mode).sdc))
 	cp $(PNR_FINAL)/sce.gds $(PNR_VIEWS)/sce.gds
@@ -237,8 +239,8 @@ VIEWS_CHECK_DIR ?= $(CURDIR)/build/sce/views_check
 VIEWS_CHECK_TOLERANCE_PS ?= 2
 VIEWS_CHECK_RUN = $(PNR_MAKE) SCE_CHECK_FINAL=$(PNR_FINAL) SCE_CHECK_VIEWS=$(abspath $(VIEWS_CHECK_FROM)) \
   SCE_CHECK_DIR=$(VIEWS_CHECK_DIR) SCE_CHECK_TOLERANCE_PS=$(VIEWS_CHECK_TOLERANCE_PS)
-.PHONY: views-check views-check-lef views-check-liberty
-views-check: views-check-lef views-check-liberty
+.PHONY: views-check views-check-lef views-check-liberty views-check-sdc
+views-check: views-check-lef views-check-liberty views-check-sdc
 	@echo "views-check: passed"
 
 # The kit's technology LEF leaves its OVERLAP layer commented out, and the
@@ -275,3 +277,25 @@ views-check-liberty:
 	  tail -1 $(VIEWS_CHECK_DIR)/liberty_$$corner.log | grep -q '^PASS' || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "views-check: Liberty failed"; exit 1; fi
+
+# Each grade's SDC views against the source constraints at its period, on
+# the routed block at SS
+views-check-sdc:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; \
+	for grade in $(VIEW_GRADES); do \
+	  name=$${grade%%:*}; period=$${grade#*:}; \
+	  for mode in $(VIEW_MODES); do \
+	    for source in constraints view; do \
+	      log=$(VIEWS_CHECK_DIR)/sdc_$${source}_$${name}_$$mode.log; \
+	      echo "views-check: $$source of $$name, mode $$mode, log in $$log"; \
+	      $(VIEWS_CHECK_RUN) SCE_CHECK_GRADE=$$name SCE_CHECK_PERIOD=$$period SCE_CHECK_MODE=$$mode \
+	        SCE_CHECK_SOURCE=$$source SCE_CHECK_CONSTRAINTS=$(CURDIR)/constraints \
+	        RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl RUN_LOG_NAME_STEM=views_check_sdc_$${source}_$${name}_$$mode run \
+	        > $$log 2>&1 || failed=1; \
+	      grep -E '^(views_check_sdc:|PASS|FAIL|Error|\[ERROR)' $$log; \
+	    done; \
+	    tail -1 $(VIEWS_CHECK_DIR)/sdc_view_$${name}_$$mode.log | grep -q '^PASS' || failed=1; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "views-check: SDC views failed"; exit 1; fi

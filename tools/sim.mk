@@ -43,12 +43,22 @@ placed-netlist:
 	    { tail -5 $(MEASURE_DIR)/placed_netlist.log; exit 1; }
 	@echo "placed-netlist: $(MEASURE_DIR)/placed.v"
 
+# The band is judged at both grades. The table is written at the layout's
+# period, with the other grade's band below it.
+STAGE_SLACK_OTHER_PERIOD ?= 678
 measure-stage-slack:
 	@mkdir -p $(MEASURE_DIR)
-	@echo "measure-stage-slack: $(MEASURE_DEF), log in $(MEASURE_DIR)/stage_slack.log"
-	@SCE_DEF=$(MEASURE_DEF) SCE_SPEF=$(MEASURE_SPEF) SCE_TABLE=$(STAGE_SLACK_TABLE) SCE_SOURCE="$(STAGE_SLACK_SOURCE)" \
-	    $(MEASURE_PNR) scripts/measure_stage_slack.tcl > $(MEASURE_DIR)/stage_slack.log 2>&1; \
+	@echo "measure-stage-slack: $(MEASURE_DEF) at $(STAGE_SLACK_OTHER_PERIOD) ps, log in $(MEASURE_DIR)/stage_slack_$(STAGE_SLACK_OTHER_PERIOD).log"
+	@SCE_DEF=$(MEASURE_DEF) SCE_SPEF=$(MEASURE_SPEF) SCE_TABLE=$(MEASURE_DIR)/stage_slack_$(STAGE_SLACK_OTHER_PERIOD).rst \
+	    SCE_SOURCE="$(STAGE_SLACK_SOURCE)" SCE_CORE_PERIOD=$(STAGE_SLACK_OTHER_PERIOD) \
+	    $(MEASURE_PNR) scripts/measure_stage_slack.tcl > $(MEASURE_DIR)/stage_slack_$(STAGE_SLACK_OTHER_PERIOD).log 2>&1; \
 	status=$$?; \
+	grep -E '^(measure_stage_slack:|  s[0-9]|FIGURE|PASS|FAIL|Error)' $(MEASURE_DIR)/stage_slack_$(STAGE_SLACK_OTHER_PERIOD).log; \
+	beside=$$(grep -h '^The stages span' $(MEASURE_DIR)/stage_slack_$(STAGE_SLACK_OTHER_PERIOD).rst | sed 's/^The stages span/At $(STAGE_SLACK_OTHER_PERIOD) ps the stages span/'); \
+	[ -n "$$beside" ] || { echo "measure-stage-slack: no band at $(STAGE_SLACK_OTHER_PERIOD) ps"; status=1; }; \
+	echo "measure-stage-slack: $(MEASURE_DEF) at $(SCE_CORE_PERIOD) ps, log in $(MEASURE_DIR)/stage_slack.log"; \
+	SCE_DEF=$(MEASURE_DEF) SCE_SPEF=$(MEASURE_SPEF) SCE_TABLE=$(STAGE_SLACK_TABLE) SCE_SOURCE="$(STAGE_SLACK_SOURCE)" \
+	    SCE_BESIDE="$$beside" $(MEASURE_PNR) scripts/measure_stage_slack.tcl > $(MEASURE_DIR)/stage_slack.log 2>&1 || status=1; \
 	grep -E '^(measure_stage_slack:|  s[0-9]|FIGURE|PASS|FAIL|Error)' $(MEASURE_DIR)/stage_slack.log; \
 	exit $$status
 
