@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sce.toml
+SIGNOFF_CONFIG_1600 := signoff/sce_1600.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 FINAL_DIR := build/sce/final
@@ -38,8 +39,13 @@ ci-floorplan: place
 	exit $${PIPESTATUS[0]}
 
 # Routed design after the ECO round: macros, supplies, routing and slack
+# Both grades are timed on the same build, side by side. Open items of the
+# 1.6 GHz grade stand in signoff/pending under sce_1600.
+CI_LAYOUT_CHECKS = placement,macros,grid,routing,parasitics,slack,constrained,exceptions
 ci-layout: eco
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,routing,parasitics,slack,constrained,exceptions --out build/signoff/ci-layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci-layout & first=$$!; \
+	signoff run $(SIGNOFF_CONFIG_1600) -j $(SIGNOFF_JOBS) --only slack,constrained,exceptions --out build/signoff/ci-layout-1600; \
+	second=$$?; wait $$first && exit $$second
 
 # Routed netlist against the RTL, through the synthesized netlist
 ci-equiv: eco
@@ -60,12 +66,14 @@ pnr-inputs: synth
 cts: place
 
 # Full sign-off from a clean build
-# SIGNOFF_FLAGS passes --release or --record to the sign-off run.
+# Both grades are judged on the one build, one after the other.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off runs.
 # The own checks run even when sign-off fails, since both lists are the
 # next work.
 signoff: all
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sce || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1600) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sce_1600 || status=1; \
 	scripts/own_checks.sh $(FINAL_DIR) || status=1; \
 	exit $$status
 
