@@ -3,6 +3,33 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 set block [ord::get_db_block]
+set round_start [clock seconds]
+
+# Note each signal net's wire
+# A wire counts as rerouted once its length, entry count or box differs
+# from the routed input.
+proc eco_wires {block} {
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    dict set wires [$net getName] [list [$wire length] [$wire count] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $wires
+}
+proc eco_rerouted {block input_wires} {
+  set count 0
+  dict for {name signature} [eco_wires $block] {
+    if {![dict exists $input_wires $name] || [dict get $input_wires $name] ne $signature} {
+      incr count
+    }
+  }
+  return $count
+}
+set input_wires [eco_wires $block]
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -47,7 +74,7 @@ proc eco_report {label} {
 }
 lassign [eco_report before] setup_before hold_before
 
-# Note every cell, its footprint and its nets
+# Note every cell, its footprint and the net on each pin
 # A change of threshold voltage keeps the cell's layout, so the footprint
 # leaves out the Vt suffix and such a swap needs no new wires.
 proc eco_snapshot {block} {
@@ -57,7 +84,7 @@ proc eco_snapshot {block} {
     set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
-        lappend nets [[$iterm getNet] getName]
+        lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
       }
     }
     regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} footprint
@@ -153,50 +180,237 @@ repair_timing_helper
 detailed_placement
 set after [eco_snapshot $block]
 
-# Rip up the nets whose pins changed or moved
+# Find the nets whose pins changed or moved
+# A cell that stays in place with its footprint marks only the nets that
+# moved onto or off one of its pins, as buffer removal and pin swaps do.
 set touched {}
 dict for {name cell} $after {
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $cell 0 1]} {
-    lappend touched {*}[lindex $cell 2]
+  set pins [lindex $cell 2]
+  if {![dict exists $before $name]} {
+    lappend touched {*}[dict values $pins]
+    continue
+  }
+  set old_pins [lindex [dict get $before $name] 2]
+  if {[lrange [dict get $before $name] 0 1] ne [lrange $cell 0 1]} {
+    lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
+    continue
+  }
+  dict for {pin net} $pins {
+    if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+      lappend touched $net
+      if {[dict exists $old_pins $pin]} {
+        lappend touched [dict get $old_pins $pin]
+      }
+    }
   }
 }
 dict for {name cell} $before {
   if {![dict exists $after $name]} {
-    lappend touched {*}[lindex $cell 2]
+    lappend touched {*}[dict values [lindex $cell 2]]
   }
 }
-set ripped 0
+
+# Rip up the changed nets
+proc eco_rip {block nets} {
+  set ripped 0
+  foreach net $nets {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
+  }
+  return $ripped
+}
+set touched_nets {}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr ripped
+  if {$net ne "NULL"} {
+    lappend touched_nets $net
   }
 }
+set ripped [eco_rip $block $touched_nets]
 puts "ECO: [dict size $after] cells, $ripped nets ripped up"
-global_route -end_incremental
 
-# Route every net again from its guide
-# Routed around the wires left in place, the changed nets kept 20 to 30
-# shorts at pair 3's channel mouth in run 21 after ten minutes, in two
-# placements. The flow's own detailed route, from the guides alone, routes
-# the block clean, so every signal net's wire is taken off first.
-set cleared 0
+# Hold the kept wires off their nets while the global route ends
+# The global router takes off the wires of every net on a cell that
+# changed in the session, a change of Vt alone included (21,790 nets more
+# than those ripped up in a trial at a 625 ps core period). The wires left
+# are detached for that step and put back on their nets after it.
+set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+    $wire detach
+    lappend held $wire $net
   }
 }
-puts "ECO: wires of $cleared nets taken off, routed again from their guides"
+global_route -end_incremental
+foreach {wire net} $held {
+  $wire attach $net
+}
+puts "ECO: wires of [expr {[llength $held] / 2}] nets kept"
 
-# Route and fill again
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+# Collect the nets whose wires reach into any of the boxes
+proc eco_nets_in_boxes {block boxes} {
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set wire_box [$wire getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$wire_box xMin] <= $x1 && [$wire_box xMax] >= $x0 && [$wire_box yMin] <= $y1 && [$wire_box yMax] >= $y0} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Collect the nets at the router's markers
+# A marker names the nets and cells it involves. One that names neither
+# takes every wire whose box reaches into its own.
+proc eco_marker_nets {block} {
+  set nets {}
+  set boxes {}
+  set category [$block findMarkerCategory DRC]
+  if {$category eq "NULL"} {
+    return $nets
+  }
+  foreach marker [$category getAllMarkers] {
+    set named 0
+    foreach source [$marker getSources] {
+      switch [$source getTypeName] {
+        dbNet {
+          lappend nets $source
+          set named 1
+        }
+        dbInst {
+          foreach iterm [$source getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+              lappend nets [$iterm getNet]
+              set named 1
+            }
+          }
+        }
+        dbITerm - dbBTerm {
+          if {[$source getNet] ne "NULL"} {
+            lappend nets [$source getNet]
+            set named 1
+          }
+        }
+      }
+    }
+    if {!$named} {
+      set box [$marker getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes]} {
+    lappend nets {*}[eco_nets_in_boxes $block $boxes]
+  }
+  return [lsort -unique $nets]
+}
+
+# Collect the nets around slow memory clock routes
+# A memory clock net routed among the kept wires can detour. Trials read
+# bank 6 at 88.7 ps over 21 um of M3, and bank 5 at 174.8 ps over 224 um
+# of wire that other routes of the net cover in 52 um. Such a net is ripped
+# up with every wire that reaches into the box of its pins widened by 1 um,
+# which brought bank 6 to 38.0 ps.
+proc eco_memory_clock_nets {block limit} {
+  set nets {}
+  set margin [$block getDbUnitsPerMicron]
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+    set slew [get_property $clock_pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [[[$block findInst [get_full_name $macro]] findITerm clk] getNet]
+    set box [$net getTermBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    set around [eco_nets_in_boxes $block [list $area]]
+    puts [format "ECO: %s at %.1f ps, %d nets around its route" [get_full_name $clock_pin] $slew [llength $around]]
+    lappend nets $net {*}$around
+  }
+  return [lsort -unique $nets]
+}
+
+# Count the nets left without a wire
+proc eco_unwired {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route the changed nets around the wires kept
+# In run 21, routed around the kept wires, the changed nets held 20 to 30
+# shorts at pair 3's channel mouth for ten minutes. A round that leaves
+# violations therefore rips up the nets at its markers for the next, and a
+# clean round rips up the memory clock nets over 60 ps at the slow corner.
+# After three rounds with violations left every signal net is routed again
+# from its guide, as the flow's own route does.
+set route_rounds 3
+set memory_slew_limit 60.0
+set violations -1
+for {set round 1} {$round <= $route_rounds} {incr round} {
+  set route_start [clock seconds]
+  set unwired [eco_unwired $block]
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1} message]} {
+    puts "ECO: route round $round stopped: $message"
+    set violations -1
+  } else {
+    set violations [detailed_route_num_drvs]
+  }
+  puts [format "ECO: route round %d, %d nets routed, %d violations, %d nets rerouted so far, %d s" \
+    $round $unwired $violations [eco_rerouted $block $input_wires] [expr {[clock seconds] - $route_start}]]
+  if {$round == $route_rounds} break
+
+  # Rip up the nets at the markers, and those of pins left without access
+  if {$violations != 0} {
+    set nets [eco_marker_nets $block]
+    if {$violations < 0} {
+      foreach token [regexp -all -inline {\S+/\S+} $message] {
+        set iterm [$block findITerm [string trim $token ".,:'\"()"]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  } else {
+    eco_extract after
+    set nets [eco_memory_clock_nets $block $memory_slew_limit]
+  }
+  if {![llength $nets]} break
+  global_route -start_incremental
+  set ripped [eco_rip $block [lsort -unique $nets]]
+  global_route -end_incremental
+  puts "ECO: $ripped nets ripped up for route round [expr {$round + 1}]"
+}
+
+# Route every signal net again if the rounds left violations
+if {$violations == 0} {
+  puts "ECO: route path: incremental, wires of the unchanged nets kept"
+} else {
+  set cleared [eco_rip $block [$block getNets]]
+  puts "ECO: route path: full reroute, $violations violations left after round $round, wires of $cleared nets taken off"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+puts "ECO: [eco_rerouted $block $input_wires] nets rerouted, $violations router violations"
+
+# Fill again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -205,22 +419,59 @@ check_placement -verbose
 eco_extract after
 eco_report after
 
-# Speed up the memory read paths by threshold voltage
-# The memories have typical views only, and on the paths that they launch
-# sign-off's extraction read setup 14 ps worse than the flow's (run 21:
-# -10.3 ps in the flow's final report, -24.1 ps in sign-off, from bank 0's
-# read data through the first read-mux level into compound_s3). A repair
-# with a 30 ps setup margin before routing left the router with 1,164
-# violations, so the routed cells on memory-launched paths within 35 ps
-# take the fastest Vt of their own footprint instead, which keeps every
-# wire. A cell whose output has less than 20 ps of hold slack keeps its Vt.
+# Report the memory clock pins
+set worst_pin ""
+set worst_slew 0.0
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+  set slew [get_property $clock_pin slew_max]
+  if {$slew ne "" && $slew > $worst_slew} {
+    set worst_pin [get_full_name $clock_pin]
+    set worst_slew $slew
+  }
+}
+puts [format "ECO: worst memory clock pin slew %.1f ps at %s" $worst_slew $worst_pin]
+
+# Count the SLVT share of standard cells
+# Taps, fillers and decaps have no Vt choice and are left out, as sign-off
+# counts them.
+proc eco_slvt_count {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^\w+_ASAP7_75t_(R|L|SL|SRAM)$} $master -> flavor]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    incr cells
+    if {$flavor eq "SL"} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
+
+# Speed up the setup paths by threshold voltage
+# Sign-off's extraction reads setup worse than the flow's (run 21: -10.3 ps
+# in the flow's final report, -24.1 ps in sign-off on bank 0's read paths),
+# and a repair with a 30 ps setup margin before routing left the router
+# with 1,164 violations. The routed cells on every setup path within 35 ps
+# therefore take the fastest Vt of their own footprint, which keeps every
+# wire, on the worst paths first. A cell whose output has less than 20 ps
+# of hold slack keeps its Vt, and swapping stops at an SLVT share of 26%,
+# 2 points under the 28% limit on the routed DEF.
 set vt_margin 35.0
 set hold_guard 20.0
-set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set slvt_cap 26.0
+lassign [eco_slvt_count $block] slvt cells
+set slvt_limit [expr {int(floor($cells * $slvt_cap / 100.0))}]
+puts [format "ECO: SLVT share before the Vt passes %.2f%% (%d of %d standard cells)" \
+  [expr {100.0 * $slvt / $cells}] $slvt $cells]
 set swapped 0
-for {set pass 0} {$pass < 3} {incr pass} {
+set capped 0
+for {set pass 0} {$pass < 3 && !$capped} {incr pass} {
   set changed 0
-  foreach path_end [find_timing_paths -from $memories -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $vt_margin -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $vt_margin -sort_by_slack] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
@@ -231,16 +482,64 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} continue
       set hold [get_property $pin slack_min]
       if {$hold eq "" || $hold < $hold_guard} continue
+      if {$slvt >= $slvt_limit} {
+        set capped 1
+        break
+      }
       replace_cell $cell ${base}_ASAP7_75t_SL
+      incr slvt
       incr changed
     }
+    if {$capped} break
   }
   incr swapped $changed
   puts [format "ECO: Vt pass %d, %d cells to SLVT" $pass $changed]
   if {$changed == 0} break
 }
+if {$capped} {
+  puts "ECO: Vt passes stopped at the SLVT cap of $slvt_cap%"
+}
+lassign [eco_slvt_count $block] slvt cells
+puts [format "ECO: SLVT share after the Vt passes %.2f%% (%d of %d standard cells, %d swapped)" \
+  [expr {100.0 * $slvt / $cells}] $slvt $cells $swapped]
 lassign [eco_report "after the Vt passes"] setup_after hold_after
+
+# Slow down the hold paths by threshold voltage
+# Run 30's round ended at +4.8 ps of hold and sign-off read -0.55 ps at FF,
+# from an early-clocked gather register into a bank access register. The
+# cells on every hold path within 8 ps take the next slower Vt of their own
+# footprint, which keeps every wire, where their output keeps 30 ps of
+# setup slack.
+set hold_margin 8.0
+set setup_guard 30.0
+set slower {SL L L R}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+                      -slack_max $hold_margin -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[llength $cell] != 1} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
+      set target ${base}_ASAP7_75t_[dict get $slower $vt]
+      if {![llength [get_lib_cells -quiet */$target]]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_guard} continue
+      replace_cell $cell $target
+      incr changed
+    }
+  }
+  puts [format "ECO: hold pass %d, %d cells to a slower Vt" $pass $changed]
+  if {$changed == 0} break
+}
+lassign [eco_report "after the hold passes"] setup_after hold_after
+lassign [eco_slvt_count $block] slvt cells
+puts [format "ECO: SLVT share at the end %.2f%% (%d of %d standard cells)" [expr {100.0 * $slvt / $cells}] $slvt $cells]
 puts "ECO: router violations [detailed_route_num_drvs]"
+puts "ECO: round took [expr {[clock seconds] - $round_start}] s"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
