@@ -126,11 +126,13 @@ puts "ECO: $upsized scan flops upsized for output slew over [format %.1f $slew_l
 # Upsize the buffers before the memory clock pins
 # The tree sized them on placement estimates, and the routed wire into bank
 # 1 read 68.7 ps at the slow corner in run 22, against an aim of 60. Each
-# buffer whose pin reads over 45 ps in the extraction takes the smallest
-# size of its own Vt that brings the pin under it, or the largest. The aim
-# leaves room for the new routes below: a trial read bank 11 at 68.5 ps
-# after them, where this extraction had it under 55.
-set memory_slew_aim 45.0
+# buffer whose pin reads over 57 ps in the extraction takes the smallest
+# size of its own Vt that brings the pin under it, or the largest. The
+# routes of nets left alone are kept, so the aim lies just under the limit.
+# An upsized buffer's nets are routed again: run 32 took bank 11's buffer
+# from 56.4 ps to an aim of 45, and its new route, on M2 and M3, read
+# 103.3 ps.
+set memory_slew_aim 57.0
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
   set slew [get_property $clock_pin slew_max]
@@ -505,7 +507,7 @@ puts [format "ECO: SLVT share after the Vt passes %.2f%% (%d of %d standard cell
 lassign [eco_report "after the Vt passes"] setup_after hold_after
 
 # Slow down the hold paths by threshold voltage
-# Run 30's round ended at +4.8 ps of hold and sign-off read -0.55 ps at FF,
+# Run 31's round ended at +4.8 ps of hold and sign-off read -0.55 ps at FF,
 # from an early-clocked gather register into a bank access register. The
 # cells on every hold path within 8 ps take the next slower Vt of their own
 # footprint, which keeps every wire, where their output keeps 30 ps of

@@ -92,7 +92,7 @@ sample inputs            −8.1         ``si_valid`` to a clock gate's enable
 ``frame_start``          +49.5        into the frame sequencer's input register
 ``si_ready``             +108.9       from its register
 compound outputs         +38.0        from ``output_valid_s9``
-``scan_core_in``         +36.4        at 135 ps... 125 ps budget in this grade
+``scan_core_in``         +36.4        with this grade's 125 ps chain-end budget
 ``scan_core_out``        +72.5
 reset pins               +465.9       bounded to 625 ps
 =======================  ===========  ====================================================

@@ -8,12 +8,14 @@ set work $::env(SCE_CHECK_DIR)
 set tolerance_ps $::env(SCE_CHECK_TOLERANCE_PS)
 set view $::env(SCE_CHECK_VIEWS)/${grade}_$mode.sdc
 
-# Read the routed block at SS
-foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
+# Read the routed block as the views were written
+# The port budgets name the register nearest the mean arrival at every
+# corner loaded, so the source constraints are read with the corners and
+# without the parasitics of the views' own session, and the extraction
+# only after them.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SCE_CHECK_FINAL)/sce.odb
-read_spef $::env(SCE_CHECK_FINAL)/sce.spef
 
 # Read the view, or the source constraints at the grade's period
 set ::clock_tree_built 1
@@ -26,9 +28,12 @@ if {$source eq "view"} {
   read_sdc $view
 } else {
   set ::SCE_CORE_PERIOD $period
-  puts "views_check_sdc: reading constraints of mode $mode at $period ps"
-  source $::env(SCE_CHECK_CONSTRAINTS)/sce_$mode.sdc
+  set source_file $::env(SCE_CHECK_CONSTRAINTS)/sce_views_$mode.sdc
+  puts "views_check_sdc: reading $source_file at $period ps"
+  source $source_file
 }
+
+read_spef $::env(SCE_CHECK_FINAL)/sce.spef
 
 # Take the worst slacks and the core period
 set figures [dict create \
