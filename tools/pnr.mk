@@ -279,7 +279,8 @@ views-check-liberty:
 	if [ $$failed -ne 0 ]; then echo "views-check: Liberty failed"; exit 1; fi
 
 # Each grade's SDC views against the source constraints at its period, on
-# the routed block at SS
+# the routed block at SS. The source is the views' own copy of the
+# constraints, without port drivers as in the views.
 views-check-sdc:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@failed=0; \
@@ -290,7 +291,7 @@ views-check-sdc:
 	      log=$(VIEWS_CHECK_DIR)/sdc_$${source}_$${name}_$$mode.log; \
 	      echo "views-check: $$source of $$name, mode $$mode, log in $$log"; \
 	      $(VIEWS_CHECK_RUN) SCE_CHECK_GRADE=$$name SCE_CHECK_PERIOD=$$period SCE_CHECK_MODE=$$mode \
-	        SCE_CHECK_SOURCE=$$source SCE_CHECK_CONSTRAINTS=$(CURDIR)/constraints \
+	        SCE_CHECK_SOURCE=$$source SCE_CHECK_CONSTRAINTS=$(PNR_VIEWS) \
 	        RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl RUN_LOG_NAME_STEM=views_check_sdc_$${source}_$${name}_$$mode run \
 	        > $$log 2>&1 || failed=1; \
 	      grep -E '^(views_check_sdc:|PASS|FAIL|Error|\[ERROR)' $$log; \
