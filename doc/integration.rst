@@ -3,8 +3,11 @@ Cusimanse-SCE integration notes
 
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
-below are taken from the routed design of run 26 (commit fba5647), which
-the clean build of run 27 rebuilds. The ports and the register ring are
+below are taken from the routed design of run 33 (commit 6931ff5), which
+the clean build of run 34 rebuilds. The block is delivered in two speed
+grades from one layout: 1.475 GHz (``clk_core`` at 678 ps at SS) and
+1.6 GHz (625 ps at SS). Every view serves both grades except the SDC
+views, which are given for each grade. The ports and the register ring are
 specified in the Cusimanse-SCE
 interface specification, and the function in the Cusimanse-SCE
 specification.
@@ -65,7 +68,9 @@ that the copies in ``views`` equal the ones just built.
    * - ``views/sce_ss.lib``, ``sce_tt.lib``, ``sce_ff.lib``
      - a timing model for each corner, in functional mode, each written in a session of its own from the constraints without driving cells
    * - ``views/sce_func.sdc``, ``sce_shift.sdc``
-     - the constraints of each mode as read on the routed block, with the port budgets counted from a named reference register
+     - 1.475 GHz grade: the constraints of each mode as read on the routed block, with ``clk_core`` at 678 ps and the port budgets counted from a named reference register
+   * - ``views/sce_1600_func.sdc``, ``sce_1600_shift.sdc``
+     - 1.6 GHz grade: the same with ``clk_core`` at 625 ps, the reset and crossing bounds at 625 ps and the chain ends at 125 ps
    * - GDS, gate netlist, SPEF
      - the merged layout, the final netlist with scan, and the extracted parasitics, in ``build/sce/views`` only
 
@@ -74,7 +79,8 @@ arcs. Their delay arcs (clock to output) carry none, so you must apply the
 block's 5% early and late derate to the instance, as the block's own
 constraints do. ``scan_en`` has no timing arcs in the models, because they
 are written in functional mode. Time scan shift at the top on the netlist
-and SPEF with ``sce_shift.sdc``.
+and SPEF with the shift view of your grade. The Liberty models are the
+same at either period, so they serve both grades.
 
 ``make views-check`` reads the views back, each in a session of its own.
 It places the abstract in a small top and compares its outline, pins and
@@ -85,9 +91,11 @@ present, and that M1 to M7 are obstructed over at least 95% of the L with
 each signal pin clear by the minimum spacing. It then times each Liberty
 model under a wrapper, and compares the setup and hold slack through 34
 port figures (``si_*``, ``frame_start``, ``co_*`` and ``ring_*``) with the
-routed block at the same corner and with the same constraints. The tolerance is 2 ps; run 27's own checks ran it
-on the views of run 26, and every port figure agreed within 0.9 ps at
-SS, TT and FF.
+routed block at the same corner and with the same constraints. The tolerance is 2 ps; run 33's own checks ran it
+on run 33's views, and every port figure agreed within 0.9 ps at SS, TT
+and FF. Each grade's SDC views are read back into the timer on the routed
+block, and give the same worst slacks and core period as the constraints
+they were written from.
 
 Pins
 ----
@@ -135,7 +143,7 @@ port is 0. In scan shift every port has 2 ns on each side.
      - M6
      - y 190.22 um
      - asynchronous
-     - 678 ps to the synchronizer
+     - one core period to the synchronizer (678 or 625 ps)
    * - East
      - ``co_valid``, ``co_data[127:0]`` (out)
      - M4, M6
@@ -159,13 +167,13 @@ port is 0. In scan shift every port has 2 ns on each side.
      - M5
      - x 242.70 um
      - asynchronous
-     - 678 ps to the synchronizer
+     - one core period to the synchronizer (678 or 625 ps)
    * - South
      - ``scan_core_out[7:0]``, ``scan_ring_out`` (out)
      - M5, M7
      - x 242.70 to 243.18 um
      - ``clk_core``, ``clk_ring``
-     - 135 ps (core), 800 ps (ring)
+     - 135 ps at 1.475 GHz, 125 ps at 1.6 GHz (core), 800 ps (ring)
    * - South
      - ``scan_en`` (in)
      - M7
@@ -177,7 +185,7 @@ port is 0. In scan shift every port has 2 ns on each side.
      - M5, M7
      - x 257.77 to 259.02 um
      - ``clk_core``, ``clk_ring``
-     - 135 ps (core), 800 ps (ring)
+     - 135 ps at 1.475 GHz, 125 ps at 1.6 GHz (core), 800 ps (ring)
    * - Notch edges
      - none
      - 
@@ -192,15 +200,18 @@ driver and a 10 fF load.
 Clocks
 ------
 
-``clk_core`` (678 ps) and ``clk_ring`` (4 ns) are asynchronous to each
-other. Both run at 10 ns in scan shift, where the tester must drive them
+``clk_core`` (678 ps at 1.475 GHz, 625 ps at 1.6 GHz) and ``clk_ring``
+(4 ns in both grades) are asynchronous to each other. Every path between
+them is bounded to one core period of the grade (678 or 625 ps). The port
+budgets are the same in both grades, because the neighbours' delays do not
+scale with the period. Both run at 10 ns in scan shift, where the tester must drive them
 from one timing generator and raise ``clk_ring`` 5 ns after ``clk_core``.
 Port budgets count from the mean clock arrival at the block's registers, so
 balance the top's clock to the insertion delays below, which the Liberty
-models also carry. The figures are measured on the routed design of run 26
+models also carry. The figures are measured on the routed design of run 33
 with its parasitics, midway between early and late, and are the same in both
-modes. The memories' clocks lead the registers' by 73.1 ps at SS, 51.0 ps at
-TT and 39.0 ps at FF. The skew column includes the write-gather and read
+modes and both grades. The memories' clocks lead the mean of all register
+clock pins by 84.1 ps at SS, 59.0 ps at TT and 44.6 ps at FF. The skew column includes the write-gather and read
 select registers, which are clocked about 160 and 60 ps early at SS on
 purpose (specification, section Timing budgets); none of them is a port
 register.
@@ -217,39 +228,39 @@ register.
      - Mean at the memories
    * - ``clk_core``
      - SS
-     - 477.5 ps
-     - 505.7 ps
-     - 194.6 ps
-     - 404.4 ps
+     - 484.1 ps
+     - 519.4 ps
+     - 190.5 ps
+     - 400.0 ps
    * - ``clk_core``
      - TT
-     - 358.0 ps
-     - 386.2 ps
-     - 159.6 ps
-     - 306.9 ps
+     - 360.5 ps
+     - 392.9 ps
+     - 157.5 ps
+     - 301.5 ps
    * - ``clk_core``
      - FF
-     - 294.3 ps
-     - 322.7 ps
-     - 142.9 ps
-     - 255.2 ps
+     - 293.7 ps
+     - 329.4 ps
+     - 146.3 ps
+     - 249.1 ps
    * - ``clk_ring``
      - SS
-     - 294.3 ps
-     - 299.0 ps
-     - 10.5 ps
+     - 314.9 ps
+     - 318.7 ps
+     - 10.4 ps
      - 
    * - ``clk_ring``
      - TT
-     - 224.8 ps
-     - 234.0 ps
-     - 14.2 ps
+     - 231.7 ps
+     - 236.9 ps
+     - 9.5 ps
      - 
    * - ``clk_ring``
      - FF
-     - 186.8 ps
-     - 198.0 ps
-     - 19.0 ps
+     - 186.6 ps
+     - 193.8 ps
+     - 13.8 ps
      - 
 
 Resets
@@ -313,36 +324,36 @@ chains.
      - Pattern at the output
    * - ``scan_core_in[0]`` to ``scan_core_out[0]``
      - ``clk_core``
-     - 1,385
+     - 1,387
      - inverted
    * - ``scan_core_in[1]`` to ``scan_core_out[1]``
      - ``clk_core``
-     - 1,385
-     - inverted
+     - 1,388
+     - true
    * - ``scan_core_in[2]`` to ``scan_core_out[2]``
      - ``clk_core``
-     - 1,385
+     - 1,387
      - inverted
    * - ``scan_core_in[3]`` to ``scan_core_out[3]``
      - ``clk_core``
-     - 1,385
-     - inverted
+     - 1,388
+     - true
    * - ``scan_core_in[4]`` to ``scan_core_out[4]``
      - ``clk_core``
-     - 1,384
-     - true
+     - 1,387
+     - inverted
    * - ``scan_core_in[5]`` to ``scan_core_out[5]``
      - ``clk_core``
-     - 1,385
+     - 1,387
      - inverted
    * - ``scan_core_in[6]`` to ``scan_core_out[6]``
      - ``clk_core``
-     - 1,385
-     - inverted
+     - 1,388
+     - true
    * - ``scan_core_in[7]`` to ``scan_core_out[7]``
      - ``clk_core``
-     - 1,386
-     - true
+     - 1,389
+     - inverted
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``clk_ring``
      - 2,263
@@ -373,7 +384,7 @@ Over the memories the grid has straps of its own: M5 at 4.32 um, M6 at
      - rails along the rows
    * - M5
      - 0.12 um
-     - 10.8 um (4.32 um over the memories)
+     - 7.2 um (4.32 um over the memories)
      - straps, which also take the memories' M4 supply pins
    * - M6
      - 0.288 um
@@ -389,10 +400,29 @@ Over the memories the grid has straps of its own: M5 at 4.32 um, M6 at
      - straps, M9 the block's supply pins
 
 Sign-off holds the block's own static drop, from its M9 straps to the
-cells, to 3% of the supply on each rail at the power of the workload. In
-run 27 the worst drop was 2.89% on VDD and 2.86% on VSS, in the spine near
-x = 210 um; the memories stayed under 1.7% in run 13, the last run that
-read them alone. The drop in the top's grid
+cells, to 3% of the supply on each rail at the power of the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Grade
+     - Power (workload)
+     - Drop on VDD
+     - Drop on VSS
+   * - 1.475 GHz (678 ps)
+     - POWER1475 mW
+     - IR1475VDD%
+     - IR1475VSS%
+   * - 1.6 GHz (625 ps)
+     - POWER1600 mW
+     - IR1600VDD%
+     - IR1600VSS%
+
+The figures are sign-off's, from run 34. The worst drop lies in the rows
+above the lower banks near x = 215 um. The memories are counted at 8 mW a
+bank and 4 mW each other macro at 1.475 GHz, and at 8.7 and 4.4 mW at
+1.6 GHz. The drop in the top's grid
 down to those straps adds to it, so the chip's budget for static drop
 must cover both.
 
@@ -409,4 +439,4 @@ with its figure and cause.
    * - Item
      - State
    * - Port register skew
-     - 31.6 ps at SS, 32.4 ps at TT and 35.3 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers: the free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
+     - 35.4 ps at SS, 44.0 ps at TT and 51.3 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades: the free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate

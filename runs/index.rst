@@ -353,6 +353,51 @@ something.
      - 0
      - 0
      - 10,782 (sign-off)
+   * - 29
+     - 67301fb
+     - sign-off slack, electrical, power and ir of release 1.1's layout at 625 ps (1.6 GHz configuration)
+     - −21.5 (sign-off)
+     - −644
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 10,782
+   * - 30
+     - bee1546 with M5 at 5.4 um and the early-register fix (not committed)
+     - synthesis and flow at 625 ps, denser M5 straps; stopped after detailed routing
+     - +2.1 (global route)
+     - 0
+     - +10.0
+     - 0
+     - 21
+     - 11,189
+   * - 31
+     - b1fa706
+     - M5 at 7.2 um, vias priced, memory clock lead 45 ps, ECO round as before
+     - +14.7 (sign-off, 625 ps)
+     - 0
+     - −0.55 (sign-off)
+     - 0
+     - 0
+     - 10,734
+   * - 32
+     - 0368419
+     - ECO round rerouting its changed nets only, Vt and hold passes
+     - +21.6 (sign-off, 625 ps)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 10,734
+   * - 33
+     - 6931ff5
+     - ECO round with the memory clock aim at 57 ps (only the round run again)
+     - +22.7 (sign-off, 625 ps); +75.7 (678 ps)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 10,864
 
 Records:
 
@@ -374,6 +419,9 @@ Records:
 - ``run_022_clean_signoff.rst``: make signoff from a clean checkout, and the release run
 - ``run_025_closure.rst``: scheduled skew for the stage band, overflow, scan_en in shift, memory clock slew, mutants
 - ``run_027_clean_signoff.rst``: make signoff from a clean checkout, the release run and the test command
+- ``run_029_trial_1600.rst``: release 1.1's layout timed at 625 ps, and the plan of fixes by cause
+- ``run_030_grid_1600.rst``: the grid at 625 ps (drop map, grid choice, drop by region)
+- ``run_031_closure_1600.rst``: timing closure at 625 ps and the ECO round that reroutes its changed nets only
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
