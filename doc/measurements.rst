@@ -160,7 +160,10 @@ parasitics. You run it as::
 
     make measure-stage-slack MEASURE_DEF=build/sce/final/sce.def MEASURE_SPEF=build/sce/final/sce.spef
 
-The figures are ``stage_slack_worst_ps``, ``stage_slack_best_ps`` and
+The rule times the block twice, at 678 ps and at the layout's 625 ps
+(``SCE_CORE_PERIOD``), checks the band at each, and writes the table at
+625 ps with the 678 ps band below it. The figures are
+``core_period_ps``, ``stage_slack_worst_ps``, ``stage_slack_best_ps`` and
 ``stage_slack_band_ps``. The memories have a typical view only, so the slack
 of the bank read (s3) and of the bank pins (s10) is an estimate at SS.
 
@@ -183,7 +186,7 @@ Figure                                Meaning
 ``<clock>_insertion_max_ps_<c>_<m>``  latest arrival at a register
 ``<clock>_skew_ps_<c>_<m>``           latest minus earliest register arrival
 ``clk_core_memory_*_ps_<c>_<m>``      mean arrival and skew at the 19 memory clock pins
-``clk_core_memory_lead_ps_<c>_<m>``   register mean minus memory mean, about 50 ps planned
+``clk_core_memory_lead_ps_<c>_<m>``   register mean minus memory mean over every register clock pin
 ``<clock>_port_skew_ps_<c>_<m>``      spread of the registers that take or drive ports
 ``<clock>_port_offset_ps_<c>_<m>``    largest distance of a port register from the mean
 ``clock_tree_slew_ps_<c>_<m>``        worst slew at any pin of either tree
