@@ -160,6 +160,80 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
     [get_full_name $driver] $master $chosen $slew $chosen_slew]
 }
 
+# Plan to pull late port registers toward the mean clock arrival
+# Sign-off holds every port register within 5% of the period of the mean
+# clock arrival at the registers (31.25 ps at 625 ps), midway between early
+# and late. Run 34 read output_valid_s9 34.0 ps late at SS. A port
+# register more than 25 ps off the mean at the slow corner, on the
+# extraction, is to take its clock from the net ahead of its clock buffer
+# where that brings it nearer. Each move is tried here and taken back, and
+# made after the repair below: made before it, the move of one register
+# sent the repair another way, to an SLVT share of 31%.
+proc eco_port_registers {} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+    {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en|scan_core_in.*|scan_ring_in)$}]
+  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] \
+    {^(scan_core_out.*|scan_ring_out)$}]
+  set cells [dict create]
+  foreach inst [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] {
+    dict set cells [get_full_name $inst] 1
+  }
+  foreach inst [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells] {
+    dict set cells [get_full_name $inst] 1
+  }
+  return [dict keys $cells]
+}
+proc eco_clock_offsets {} {
+  set pins [dict get [::clock_arrival::sinks clk_core] slow]
+  set mean [::clock_arrival::mean $pins]
+  set offsets [dict create]
+  dict for {pin time} $pins {
+    dict set offsets [get_full_name $pin] [expr {$time - $mean}]
+  }
+  return $offsets
+}
+set port_offset_limit 25.0
+set offsets [eco_clock_offsets]
+set port_moves {}
+foreach name [eco_port_registers] {
+  set pin_name $name/CLK
+  if {![dict exists $offsets $pin_name]} continue
+  set offset [dict get $offsets $pin_name]
+  if {abs($offset) <= $port_offset_limit} continue
+  if {$offset < 0} {
+    puts [format "ECO: port register %s %.1f ps early, left as it is" $name $offset]
+    continue
+  }
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  set driver NULL
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "ECO: port register %s %.1f ps late, not behind a clock buffer" $name $offset]
+    continue
+  }
+  set upstream [[$driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upstream
+  set new_offset [dict get [eco_clock_offsets] $pin_name]
+  if {abs($new_offset) >= abs($offset)} {
+    $clock_pin disconnect
+    $clock_pin connect $clock_net
+    puts [format "ECO: port register %s %.1f ps late, %.1f ps ahead of %s, left as it is" \
+      $name $offset $new_offset [$driver getName]]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $clock_net
+  puts [format "ECO: port register %s to move ahead of %s, %.1f to %.1f ps off the mean" \
+    $name [$driver getName] $offset $new_offset]
+  lappend port_moves $name [$upstream getName]
+}
+
 # Repair slew and load, then timing
 # Sign-off's extraction reads more slew than the flow's on long wires, so
 # the round repairs against a limit 15% tighter. The repair times on
@@ -180,6 +254,14 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement
+
+# Move the late port registers as planned
+foreach {name net_name} $port_moves {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $net_name]
+}
+puts "ECO: [expr {[llength $port_moves] / 2}] port registers moved toward the mean clock arrival"
 set after [eco_snapshot $block]
 
 # Find the nets whose pins changed or moved
