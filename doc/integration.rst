@@ -3,8 +3,8 @@ Cusimanse-SCE integration notes
 
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
-below are taken from the routed design of run 33 (commit 6931ff5), which
-the clean build of run 34 rebuilds. The block is delivered in two speed
+below are taken from the routed design of run 35 (commit 829e589), which
+the clean build of run 36 rebuilt byte for byte. The block is delivered in two speed
 grades from one layout: 1.475 GHz (``clk_core`` at 678 ps at SS) and
 1.6 GHz (625 ps at SS). Every view serves both grades except the SDC
 views, which are given for each grade. The ports and the register ring are
@@ -92,7 +92,8 @@ each signal pin clear by the minimum spacing. It then times each Liberty
 model under a wrapper, and compares the setup and hold slack through 34
 port figures (``si_*``, ``frame_start``, ``co_*`` and ``ring_*``) with the
 routed block at the same corner and with the same constraints. The tolerance is 2 ps; run 33's own checks ran it
-on run 33's views, and every port figure agreed within 0.9 ps at SS, TT
+on run 33's views (run 35's differ only in the moved port register's
+clock), and every port figure agreed within 0.9 ps at SS, TT
 and FF. Each grade's SDC views are read back into the timer on the routed
 block, and give the same worst slacks and core period as the constraints
 they were written from.
@@ -208,10 +209,10 @@ scale with the period. Both run at 10 ns in scan shift, where the tester must dr
 from one timing generator and raise ``clk_ring`` 5 ns after ``clk_core``.
 Port budgets count from the mean clock arrival at the block's registers, so
 balance the top's clock to the insertion delays below, which the Liberty
-models also carry. The figures are measured on the routed design of run 33
-with its parasitics, midway between early and late, and are the same in both
-modes and both grades. The memories' clocks lead the mean of all register
-clock pins by 84.1 ps at SS, 59.0 ps at TT and 44.6 ps at FF. The skew column includes the write-gather and read
+models also carry. The figures are measured on the routed design of run 35
+with its parasitics, late arrivals, and are the same in both modes and both
+grades. The memories' clocks lead the mean of all register clock pins by
+84.0 ps at SS, 58.9 ps at TT and 44.5 ps at FF. The skew column includes the write-gather and read
 select registers, which are clocked about 160 and 60 ps early at SS on
 purpose (specification, section Timing budgets); none of them is a port
 register.
@@ -228,38 +229,38 @@ register.
      - Mean at the memories
    * - ``clk_core``
      - SS
-     - 484.1 ps
-     - 519.4 ps
-     - 190.5 ps
-     - 400.0 ps
+     - 484.2 ps
+     - 526.0 ps
+     - 197.0 ps
+     - 400.1 ps
    * - ``clk_core``
      - TT
      - 360.5 ps
-     - 392.9 ps
-     - 157.5 ps
-     - 301.5 ps
+     - 398.2 ps
+     - 162.8 ps
+     - 301.6 ps
    * - ``clk_core``
      - FF
      - 293.7 ps
-     - 329.4 ps
-     - 146.3 ps
-     - 249.1 ps
+     - 329.8 ps
+     - 146.6 ps
+     - 249.2 ps
    * - ``clk_ring``
      - SS
-     - 314.9 ps
-     - 318.7 ps
-     - 10.4 ps
+     - 315.1 ps
+     - 318.8 ps
+     - 10.3 ps
      - 
    * - ``clk_ring``
      - TT
-     - 231.7 ps
-     - 236.9 ps
+     - 231.9 ps
+     - 237.1 ps
      - 9.5 ps
      - 
    * - ``clk_ring``
      - FF
-     - 186.6 ps
-     - 193.8 ps
+     - 186.7 ps
+     - 193.9 ps
      - 13.8 ps
      - 
 
@@ -439,4 +440,4 @@ with its figure and cause.
    * - Item
      - State
    * - Port register skew
-     - 35.4 ps at SS, 44.0 ps at TT and 51.3 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades: the free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
+     - 31.6 ps at SS, 33.2 ps at TT and 41.4 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades (run 35). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate

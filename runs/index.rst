@@ -398,6 +398,24 @@ something.
      - 0
      - 0
      - 10,864
+   * - 34
+     - f61241d
+     - make signoff from a clean checkout (rebuilt run 33 byte for byte); the 1.475 GHz sign-off failed ``clocks``; stopped during the 1.6 GHz run
+     - +75.7 (sign-off, 678 ps)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 10,864
+   * - 35
+     - 829e589
+     - ECO round moves the late port register's clock ahead of its buffer (only the round run again)
+     - +19.3 (sign-off, 625 ps); +72.3 (678 ps)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 10,864
 
 Records:
 
@@ -421,7 +439,7 @@ Records:
 - ``run_027_clean_signoff.rst``: make signoff from a clean checkout, the release run and the test command
 - ``run_029_trial_1600.rst``: release 1.1's layout timed at 625 ps, and the plan of fixes by cause
 - ``run_030_grid_1600.rst``: the grid at 625 ps (drop map, grid choice, drop by region)
-- ``run_031_closure_1600.rst``: timing closure at 625 ps and the ECO round that reroutes its changed nets only
+- ``run_031_closure_1600.rst``: timing closure at 625 ps, the ECO round that reroutes its changed nets only, and the port register moved for sign-off's clock check
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 

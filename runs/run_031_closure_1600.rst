@@ -1,4 +1,4 @@
-Runs 30 to 33: timing closure at 625 ps
+Runs 30 to 35: timing closure at 625 ps
 =======================================
 
 The layout was closed at 625 ps, the 1.6 GHz grade's period, with the RTL
@@ -24,6 +24,14 @@ Run         Change                                                  Result
 33          ECO round upsizes a memory clock buffer only over 57 ps  ECO +21.1 ps, +8.8 ps hold; sign-off +22.7 ps
                                                                     setup at 625 ps, +75.7 ps at 678 ps, +5.2 ps
                                                                     hold; every memory clock pin within 60 ps
+34          make signoff from a clean checkout of f61241d           run 33 rebuilt byte for byte; sign-off of the
+                                                                    1.475 GHz grade failed one ``clocks`` item
+                                                                    (``output_valid_s9`` 34.0 ps after the mean,
+                                                                    over 33.9 ps); stopped during the 1.6 GHz run
+35          ECO round moves a late port register's clock ahead of   port register +32.5 to −7.4 ps off the mean;
+            its clock buffer, after the repair                      sign-off ``clocks`` 16 of 16 and ``slack`` pass
+                                                                    at both grades: +19.3 ps setup at 625 ps,
+                                                                    +72.3 ps at 678 ps, +5.1 ps hold
 ==========  ======================================================  ==============================================
 
 Causes and fixes
@@ -100,23 +108,38 @@ delays of these edges are in the timing that closes at both grades. A
 clock-path transition limit in the constraints would bind the port
 driver's assumption rather than the tree, so none is set.
 
-The ``clk_core`` port-register skew is 35.4 ps at SS, 44.0 ps at TT and
-51.3 ps at FF against 30 ps. It stays in ``signoff/pending``.
+Sign-off's ``clocks`` check holds each port register within 5% of the
+period of the mean clock arrival, midway between early and late (33.9 ps
+at 678 ps, 31.25 ps at 625 ps). Run 34 found ``output_valid_s9``, which
+drives ``co_valid``, 34.0 ps late at SS. The ECO round now measures every
+port register against the mean with sign-off's own procedure on the
+extraction, and a register more than 25 ps late takes its clock from the
+net ahead of its clock buffer where that brings it nearer. The move is
+tried and taken back before the repair and made after it, because made
+before it, the one move sent the repair another way, to an SLVT share of
+31%. Run 35 moved ``output_valid_s9`` from +32.5 to −7.4 ps, and both
+grades' ``clocks`` checks passed. The repair and the routes then came out
+a little differently: the bank write enable of bank 0 ends at +5.8 ps on
+the flow's extraction (+19.3 ps worst on sign-off's), and the stage band
+is 97.1 ps.
 
-Figures of run 33
+The own ``clk_core`` port-register skew fell from 35.4, 44.0 and 51.3 ps
+to 31.6 ps at SS, 33.2 ps at TT and 41.4 ps at FF, against 30 ps. It stays
+in ``signoff/pending``.
+
+Figures of run 35
 -----------------
 
 ==================================  ====================  ====================
 Figure                              1.475 GHz (678 ps)    1.6 GHz (625 ps)
 ==================================  ====================  ====================
-Setup, sign-off (SS)                +75.7 ps              +22.7 ps
-Hold, sign-off (FF)                 +5.2 ps               +5.2 ps
-Electrical, sign-off                13 of 13              13 of 13
-Stage band (flow's extraction)      68.8 ps               68.8 ps
-Worst and best stage                +70.7, +139.5 ps      +17.7, +86.5 ps
-SLVT share                          15.3%                 15.3%
+Setup, sign-off (SS)                +72.3 ps              +19.3 ps
+Hold, sign-off (FF)                 +5.1 ps               +5.1 ps
+Clocks, sign-off                    16 of 16              16 of 16
+Stage band (flow's extraction)      97.1 ps               97.1 ps
+Worst and best stage                +58.8, +155.9 ps      +5.8, +102.9 ps
+SLVT share                          15.25%                15.25%
 Cells after routing                 77,619                77,619
 ==================================  ====================  ====================
 
-Not run here: a whole sign-off of runs 30 to 33; run 34 is that run, from
-a clean checkout.
+The whole sign-off of both grades from a clean checkout is run 36.
