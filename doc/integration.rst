@@ -412,15 +412,16 @@ cells, to 3% of the supply on each rail at the power of the workload.
      - Drop on VDD
      - Drop on VSS
    * - 1.475 GHz (678 ps)
-     - not yet judged on this layout
-     - 
-     - 
+     - 216.5 mW
+     - 2.30%
+     - 1.99%
    * - 1.6 GHz (625 ps)
      - 234.0 mW
      - 2.44%
      - 2.20%
 
-The figures are sign-off's, from run 32. The worst drop lies in the rows
+The figures are sign-off's: the 1.475 GHz grade from run 36, the 1.6 GHz
+grade from run 32 (the same grid and placement). The worst drop lies in the rows
 above the lower banks near x = 215 um. The memories are counted at 8 mW a
 bank and 4 mW each other macro at 1.475 GHz, and at 8.7 and 4.4 mW at
 1.6 GHz. The drop in the top's grid
