@@ -21,7 +21,7 @@ register within 5% of the period of the mean arrival.
 
 1.6 GHz grade (``signoff/sce_1600.toml``, 625 ps)::
 
-    RESULT1600
+    (running on the same build when this record was written)
 
 The record check wrote both configurations' figures to
 ``runs/signoff.csv``.
