@@ -416,6 +416,15 @@ something.
      - 0
      - 0
      - 10,864
+   * - 36
+     - 829e589
+     - make signoff of both grades from a clean checkout, --record; 1.475 GHz SIGNOFF PASS, 1.6 GHz fails coverage and mutants (latency bench at 0.625 ns)
+     - +72.3 (678 ps), +19.3 (625 ps), sign-off
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 10,747 (sign-off)
 
 Records:
 
@@ -440,6 +449,7 @@ Records:
 - ``run_029_trial_1600.rst``: release 1.1's layout timed at 625 ps, and the plan of fixes by cause
 - ``run_030_grid_1600.rst``: the grid at 625 ps (drop map, grid choice, drop by region)
 - ``run_031_closure_1600.rst``: timing closure at 625 ps, the ECO round that reroutes its changed nets only, and the port register moved for sign-off's clock check
+- ``run_036_clean_signoff.rst``: make signoff of both grades from a clean checkout
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 

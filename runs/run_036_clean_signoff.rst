@@ -21,10 +21,22 @@ register within 5% of the period of the mean arrival.
 
 1.6 GHz grade (``signoff/sce_1600.toml``, 625 ps)::
 
-    (running on the same build when this record was written)
+    SIGNOFF FAIL sce_1600 (not signed off): 27 passed; failed: coverage, mutants; not applicable: frozen, antenna, levels, faults, record
 
-The record check wrote both configurations' figures to
-``runs/signoff.csv``.
+Both failures are one: the locked latency bench, which sign-off runs with
+``+period_ns=0.625`` inside its coverage and mutant runs, stops on the RTL::
+
+    [0] latency bench on tests/cases/workload.txt, clk_core 0.625 ns
+    [2897] frame 1
+    BENCH FAIL frame 1 row 14 group 27 not on the next cycle (core cycle 3438)
+
+It passes at 0.678 ns (run 36's 1.475 GHz run). At 625 ps the main bench
+(14 of 14), gate simulation (20 of 20), slack (+19.3 ps setup, +5.1 ps
+hold), clocks (16 of 16), power (234 mW) and every other check passed.
+Whether the bench's stimulus or the design at the 625/4000 ps ratio of the
+two clocks is at fault is not found yet. Both items stand in
+``signoff/pending`` under ``sce_1600``. The record check wrote both
+configurations' figures to ``runs/signoff.csv``.
 
 The own checks ran on run 35's build in the project's folder (the same
 DEF): every item passed but the ``clk_core`` port-register skew, 31.6 ps at
@@ -34,6 +46,6 @@ share 15.25%, the loads 24, the scan chains 1,387 to 1,389 core flops with
 all nine flushed, and each grade's SDC views read back equal to their
 source.
 
-Not run: the release runs of release 1.2 (``signoff run ... --release`` of
+The 1.6 GHz grade is therefore not signed off. Not run: the release runs of release 1.2 (``signoff run ... --release`` of
 each configuration on this build), for lack of time in this round, and the
 test command from a fresh clone.
