@@ -425,6 +425,15 @@ something.
      - 0
      - 0
      - 10,747 (sign-off)
+   * - 37
+     - 11272f6 with the latency bench at 100 fs
+     - sign-off --only coverage of the 1.6 GHz configuration
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 

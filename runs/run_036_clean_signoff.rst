@@ -33,9 +33,18 @@ Both failures are one: the locked latency bench, which sign-off runs with
 It passes at 0.678 ns (run 36's 1.475 GHz run). At 625 ps the main bench
 (14 of 14), gate simulation (20 of 20), slack (+19.3 ps setup, +5.1 ps
 hold), clocks (16 of 16), power (234 mW) and every other check passed.
-Whether the bench's stimulus or the design at the 625/4000 ps ratio of the
-two clocks is at fault is not found yet. Both items stand in
-``signoff/pending`` under ``sce_1600``. The record check wrote both
+
+The cause is the simulation's time precision, not the design. The bench
+toggles its clock every half period and counts cycles from the time, and
+half of 625 ps (312.5 ps) is not a whole number of picoseconds, so at the
+configuration's 1 ps precision its clock drifts against its own count and
+two beats one cycle apart read as two cycles apart. Built by hand at a
+100 fs precision, the same bench passes on the RTL at 0.625 ns with bank
+and output latencies of 9 and 12 cycles. The 1.6 GHz configuration now
+runs it at 100 fs, and sign-off's coverage of that configuration then
+passed (run 37, ``--only coverage``). The mutant run has not been run
+again and stands in ``signoff/pending``.
+The record check wrote both
 configurations' figures to ``runs/signoff.csv``.
 
 The own checks ran on run 35's build in the project's folder (the same

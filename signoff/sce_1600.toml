@@ -35,11 +35,15 @@ input_ns = [0.0, 0.8]
 output_ns = [0.0, 0.8]
 
 # Latency bench, on the macro pins
+# The bench toggles its clock every half period and counts cycles from the
+# time. Half of 625 ps is not a whole number of picoseconds, so at a 1 ps
+# precision its clock drifts against its own count and it stopped on a false
+# gap between two beats (run 36). It runs at a 100 fs precision.
 [[extra_bench]]
 top = "sce_latency_tb"
 files = ["tb/sce_tb_pkg.sv", "tb/sce_mem_probe.sv", "tb/sce_latency_tb.sv"]
 plusargs = ["+period_ns=0.625"]
-timescale = "1ns/1ps"
+timescale = "1ns/100fs"
 
 # SDC views of this grade
 # The 1.475 GHz grade checks its own pair; the GDS, LEF, Liberty, netlist and
