@@ -434,6 +434,15 @@ something.
      - 
      - 
      - 
+   * - 38
+     - 2df6003 with the 1.6 GHz design description at 100 fs
+     - sign-off --only design,bench,coverage,mutants of the 1.6 GHz configuration: all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 

@@ -42,8 +42,12 @@ two beats one cycle apart read as two cycles apart. Built by hand at a
 100 fs precision, the same bench passes on the RTL at 0.625 ns with bank
 and output latencies of 9 and 12 cycles. The 1.6 GHz configuration now
 runs it at 100 fs, and sign-off's coverage of that configuration then
-passed (run 37, ``--only coverage``). The mutant run has not been run
-again and stands in ``signoff/pending``.
+passed (run 37, ``--only coverage``). The design description of the
+1.6 GHz grade then took the same precision, so that its bench, gate
+simulation and power workload also run at exactly 625 ps, and sign-off's
+design, bench, coverage and mutants of that configuration passed (run 38,
+``--only design,bench,coverage,mutants``). No whole run of the 1.6 GHz
+configuration has been made with the change.
 The record check wrote both
 configurations' figures to ``runs/signoff.csv``.
 
