@@ -4,7 +4,7 @@ Cusimanse-SCE integration notes
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
 below are taken from the routed design of run 35 (commit 829e589), which
-the clean build of run 36 rebuilt byte for byte. The block is delivered in two speed
+the clean builds of runs 36 and 39 rebuilt byte for byte. The block is delivered in two speed
 grades from one layout: 1.475 GHz (``clk_core`` at 678 ps at SS) and
 1.6 GHz (625 ps at SS). Every view serves both grades except the SDC
 views, which are given for each grade. The ports and the register ring are
@@ -91,10 +91,9 @@ present, and that M1 to M7 are obstructed over at least 95% of the L with
 each signal pin clear by the minimum spacing. It then times each Liberty
 model under a wrapper, and compares the setup and hold slack through 34
 port figures (``si_*``, ``frame_start``, ``co_*`` and ``ring_*``) with the
-routed block at the same corner and with the same constraints. The tolerance is 2 ps; run 33's own checks ran it
-on run 33's views (run 35's differ only in the moved port register's
-clock), and every port figure agreed within 0.9 ps at SS, TT
-and FF. Each grade's SDC views are read back into the timer on the routed
+routed block at the same corner and with the same constraints. The tolerance is 2 ps. The own checks of run 39 ran it on that
+build's views, which equal the committed ones, and every port figure
+agreed within 0.9 ps at SS, TT and FF. Each grade's SDC views are read back into the timer on the routed
 block, and give the same worst slacks and core period as the constraints
 they were written from.
 
@@ -416,12 +415,12 @@ cells, to 3% of the supply on each rail at the power of the workload.
      - 2.30%
      - 1.99%
    * - 1.6 GHz (625 ps)
-     - 234.0 mW
-     - 2.44%
-     - 2.20%
+     - 234.6 mW
+     - 2.47%
+     - 2.15%
 
-The figures are sign-off's: the 1.475 GHz grade from run 36, the 1.6 GHz
-grade from run 32 (the same grid and placement). The worst drop lies in the rows
+The figures are sign-off's, from the clean build of run 39 (commit
+8776276). The worst drop lies in the rows
 above the lower banks near x = 215 um. The memories are counted at 8 mW a
 bank and 4 mW each other macro at 1.475 GHz, and at 8.7 and 4.4 mW at
 1.6 GHz. The drop in the top's grid

@@ -443,6 +443,33 @@ something.
      - 
      - 
      - 
+   * - 39
+     - 8776276
+     - make signoff of both grades from a clean checkout, --record; SIGNOFF PASS at 1.475 GHz and at 1.6 GHz
+     - +72.3 (678 ps), +19.3 (625 ps), sign-off
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 10,747 (sign-off)
+   * - 40
+     - 8776276
+     - sign-off --release of the 1.475 GHz configuration on run 39's build: SIGNOFF PASS
+     - +72.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 10,747 (sign-off)
+   * - 41
+     - 8776276
+     - sign-off --release of the 1.6 GHz configuration on run 39's build: SIGNOFF PASS
+     - +19.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 10,747 (sign-off)
 
 Records:
 
@@ -468,6 +495,7 @@ Records:
 - ``run_030_grid_1600.rst``: the grid at 625 ps (drop map, grid choice, drop by region)
 - ``run_031_closure_1600.rst``: timing closure at 625 ps, the ECO round that reroutes its changed nets only, and the port register moved for sign-off's clock check
 - ``run_036_clean_signoff.rst``: make signoff of both grades from a clean checkout
+- ``run_039_release_1_2.rst``: release 1.2, make signoff of both grades from a clean checkout and the release runs
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 

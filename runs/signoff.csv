@@ -22,7 +22,7 @@ sce_1600,exceptions,9
 sce_1600,hold_slack_ns,0.005099
 sce_1600,max_delays_ns,0.625
 sce_1600,period_ns,0.625
-sce_1600,power_mw,234.472
+sce_1600,power_mw,234.596
 sce_1600,setup_slack_ns,0.019324
 sce_1600,synth_cells,50183
 sce_1600,timed_endpoints,78350
