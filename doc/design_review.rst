@@ -83,19 +83,19 @@ plan, before its constraints and configuration were written.
      - The constraints fixed the clock at 678 ps and bounded the reset pins (both modes) and both crossing directions at 678 ps, so the 1.6 GHz configuration's constraint check failed five items against its 0.625 ns limits, and the chain-end budgets in ``func`` stayed at a fifth of 678 ps.
      - medium
      - One constraints file per mode serves both grades. The core period comes from ``SCE_CORE_PERIOD``, which sign-off sets per mode and the flow from its settings, and every one-period bound and the chain-end budgets (125 ps at 625 ps) derive from it.
-     - sign-off ``sdc``, ``constrained`` and ``slack`` of both configurations on one build (run 34)
+     - sign-off ``sdc``, ``constrained`` and ``slack`` of both configurations on one build (runs 34 and 39)
    * - SG2
      - The committed SDC views were one pair at 678 ps, so a 1.6 GHz integrator would have timed the block 53 ps slow, or, moved to 625 ps, the 1.475 GHz hand-off would have changed.
      - medium
      - GDS, LEF, netlist, SPEF and Liberty serve both grades. SDC views are built and committed per grade and mode (``sce_*.sdc`` and ``sce_1600_*.sdc``), each checked as rebuilt by its own configuration.
-     - ``rebuilt`` in both configurations, and the own check that reads each grade's SDC views back into the timer (run 34)
+     - ``rebuilt`` in both configurations, and the own check that reads each grade's SDC views back into the timer (runs 34 and 39)
    * - SG3
      - The design description gave ``clk_core`` 0.678 ns and the latency bench ran at 0.678 ns, so the 1.6 GHz bench, gate simulation and power workload would have run 8.5% slower than the constraints.
      - medium
      - The 1.6 GHz configuration has its own design description with ``clk_core`` at 0.625 ns, and its latency bench runs at 0.625 ns.
-     - sign-off ``power`` and ``ir`` of the 1.6 GHz configuration, with the workload's 625 ps period read from its report (runs 29, 32 and 34)
+     - sign-off ``power`` and ``ir`` of the 1.6 GHz configuration, with the workload's 625 ps period read from its report (runs 29, 32, 34 and 39), and the bench, coverage and mutants of that configuration at a 100 fs precision (runs 38 and 39)
    * - SG4
      - CI timed the routed layout only at 678 ps, where a layout closed at 625 ps always passes, so a 1.6 GHz regression would land unseen, and the re-closed layout moves the 1.475 GHz figures beyond the record's tolerance.
      - medium
      - CI's layout step times both configurations side by side, with open 1.6 GHz items under ``sce_1600`` in the pending list. A whole sign-off runs and records both names from one build, and both grades are released together.
-     - CI's layout step for both configurations, and ``record`` and ``--release`` of both (runs 34 to 36)
+     - CI's layout step for both configurations, and ``record`` and ``--release`` of both (runs 34 to 36 and 39 to 41)

@@ -80,7 +80,15 @@ block's 5% early and late derate to the instance, as the block's own
 constraints do. ``scan_en`` has no timing arcs in the models, because they
 are written in functional mode. Time scan shift at the top on the netlist
 and SPEF with the shift view of your grade. The Liberty models are the
-same at either period, so they serve both grades.
+same at either period, so they serve both grades. Each model is written
+in a session of its own with only its corner's libraries loaded, because
+with several corners loaded the fast model takes the slow clock-to-output
+and hides hold misses at the top.
+
+Hold inside the block is +5.1 ps at FF (run 39). Flat timing of a top
+with the block's netlist and SPEF can read internal hold a few
+picoseconds worse than the block alone, so time the block's internal hold
+again in context before you tape out.
 
 ``make views-check`` reads the views back, each in a session of its own.
 It places the abstract in a small top and compares its outline, pins and
@@ -440,4 +448,4 @@ with its figure and cause.
    * - Item
      - State
    * - Port register skew
-     - 31.6 ps at SS, 33.2 ps at TT and 41.4 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades (run 35). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
+     - 31.6 ps at SS, 33.2 ps at TT and 41.4 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades (runs 35 and 39). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
