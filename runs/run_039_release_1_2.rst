@@ -78,5 +78,6 @@ wrote it (``record`` 16 of 16) and gave the same figures as run 39. The
 1.475 GHz run took 32 minutes and the 1.6 GHz run 35, most of it in the
 ``rtl``, ``exceptions`` and ``clocks`` checks.
 
-Release 1.2 is therefore commit 8776276, both grades, with the port-register
-skew the one own target still missed.
+Release 1.2 is therefore commit 8776276, both grades. The port-register
+skew is the one own target still missed, so by the project's rule the
+design is not signed off in full.
