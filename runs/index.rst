@@ -499,12 +499,14 @@ Records:
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
-The test command (``bash .ci/run``, with ``CI=true``, an empty HOME and no
-FLOW_HOME in the environment) ran from a fresh clone of commit 69f9f29 in
-46 minutes and passed, with run 27's whole sign-off running beside it on
-the same cores: the bench and mutant runs go beside synthesis and the flow,
-the flow rebuilt run 26's final design, the floorplan check passed all its
-items, sign-off's layout and timing checks passed, and the routed netlist
-proved equal to the RTL (exit 0). From a fresh clone of f0470c8 (the same
-code, with run 27's records) it passed in 37 minutes, the release run's
-last 15 minutes beside it. The 30-minute aim is missed.
+The test command (``bash .ci/run``, with ``CI=true``, an empty HOME and
+PATH alone besides) ran from a fresh clone of commit b66ccc5,
+alone on the machine, and passed in 2,906 s (48 minutes). The flow rebuilt
+run 35's final DEF byte for byte, the floorplan check passed all its
+items, both netlists proved equal to the RTL, and sign-off's layout and
+timing checks of both grades passed. Synthesis, the flow and the ECO
+round take about 19 minutes. Sign-off's layout step then takes 30, of
+which its ``slack`` check ends at about 9 minutes and ``routing`` at 18,
+while ``constrained`` and ``exceptions`` on the routed design end only at
+29 to 30 minutes (on the placed design they take 4). The 30-minute aim is
+missed by the time of those two checks.
