@@ -470,6 +470,15 @@ something.
      - 0
      - 0
      - 10,747 (sign-off)
+   * - 42
+     - 8776276
+     - sign-off --only constrained,exceptions of the 1.475 GHz configuration on run 39's build, alone with 6 jobs: pass in 1,723 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -508,5 +517,10 @@ timing checks of both grades passed. Synthesis, the flow and the ECO
 round take about 19 minutes. Sign-off's layout step then takes 30, of
 which its ``slack`` check ends at about 9 minutes and ``routing`` at 18,
 while ``constrained`` and ``exceptions`` on the routed design end only at
-29 to 30 minutes (on the placed design they take 4). The 30-minute aim is
-missed by the time of those two checks.
+29 to 30 minutes (on the placed design they take 4). Run alone on run
+39's build (run 42), the two checks took 1,723 s, so they are not slowed
+by the other checks beside them. The 30-minute aim is missed by the time
+of those two checks. CI keeps them on the routed design, because register
+cloning, the tree and the ECO round add and rename cells after
+placement, and only the routed netlist shows whether every endpoint is
+constrained and every constraint still matches.
