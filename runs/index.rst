@@ -504,7 +504,7 @@ Records:
 - ``run_030_grid_1600.rst``: the grid at 625 ps (drop map, grid choice, drop by region)
 - ``run_031_closure_1600.rst``: timing closure at 625 ps, the ECO round that reroutes its changed nets only, and the port register moved for sign-off's clock check
 - ``run_036_clean_signoff.rst``: make signoff of both grades from a clean checkout
-- ``run_039_release_1_2.rst``: release 1.2, make signoff of both grades from a clean checkout and the release runs
+- ``run_039_release_1_2.rst``: release 1.2, make signoff of both grades from a clean checkout, the release runs, and the time of the constraint checks in CI
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
@@ -517,10 +517,6 @@ timing checks of both grades passed. Synthesis, the flow and the ECO
 round take about 19 minutes. Sign-off's layout step then takes 30, of
 which its ``slack`` check ends at about 9 minutes and ``routing`` at 18,
 while ``constrained`` and ``exceptions`` on the routed design end only at
-29 to 30 minutes (on the placed design they take 4). Run alone on run
-39's build (run 42), the two checks took 1,723 s, so they are not slowed
-by the other checks beside them. The 30-minute aim is missed by the time
-of those two checks. CI keeps them on the routed design, because register
-cloning, the tree and the ECO round add and rename cells after
-placement, and only the routed netlist shows whether every endpoint is
-constrained and every constraint still matches.
+29 to 30 minutes (on the placed design they take 4). The 30-minute aim
+is missed by the time of those two checks, which run 42 measured alone
+(``run_039_release_1_2.rst``).

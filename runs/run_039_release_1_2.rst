@@ -1,4 +1,4 @@
-Runs 39 to 41: release 1.2 of both grades
+Runs 39 to 42: release 1.2 of both grades
 ==========================================
 
 A fresh clone of commit 8776276 beside the project's folder, with
@@ -81,3 +81,23 @@ wrote it (``record`` 16 of 16) and gave the same figures as run 39. The
 Release 1.2 is therefore commit 8776276, both grades. The port-register
 skew is the one own target still missed, so by the project's rule the
 design is not signed off in full.
+
+Constraint checks in CI
+-----------------------
+
+The test command passed in 48 minutes from a fresh clone of b66ccc5 with
+nothing else on the machine. In its layout step, sign-off's
+``constrained`` and ``exceptions`` checks of the routed design ended
+about 20 minutes after ``slack``. Run 42 ran them alone on run 39's build
+(``signoff run signoff/sce.toml --only constrained,exceptions`` with 6
+jobs)::
+
+    PASS  exceptions   3 of 3 items passed, 1720 s
+    PASS  constrained  19 of 19 items passed, 1720 s
+
+They are not slowed by the checks beside them, so they set CI's length.
+On the placed design they take 4 minutes, but register cloning, the tree
+and the ECO round add and rename cells after placement, and only the
+routed netlist shows whether every endpoint is constrained and every
+constraint still matches. CI keeps them on the routed design, and the
+30-minute aim stays missed.
