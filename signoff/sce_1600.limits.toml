@@ -101,3 +101,9 @@ max = 8320
 [[goal]]
 figure = "die_area_um2"
 max = 118273
+
+# Burst power over the workload at TT: release 1.2's 234.6 mW less 15% of
+# the 82.2 mW that the memory figures above leave to the design
+[[goal]]
+figure = "power_mw"
+max = 222.3
