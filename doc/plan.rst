@@ -432,9 +432,40 @@ runs while a frame is open or pending, while rows are buffered, while the
 pipeline or an exchange is busy, and in reset. The frame-start detector,
 the exchange with the ring, ``si_ready`` and the reset synchronizers stay on
 the free-running branch. Every bank has its own gate, open only in its
-access cycles. Pipeline register groups get inferred gates on their
-enables. Every gate's test enable is ``scan_en``, and memory enables are
-held off while ``scan_en`` is 1.
+access cycles. The two row-buffer SRAMs and the difference-map SRAM have
+gates of their own in the same form. Each memory gate takes the registered
+enable that drives the macro's ``ce_in``, ORed with the core reset, so it is
+open in the memory's access cycles and throughout reset. Pipeline register
+groups get inferred gates on their enables. Every gate's test enable is
+``scan_en``, and memory enables are held off while ``scan_en`` is 1.
+
+A register group is gated only where its held value is never used. The
+table gives the cycles in which each gated group's value is read, and so
+the cycles in which it must load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Group
+     - Read
+     - Loads (gate open)
+   * - Bank pair p write data (256 bits)
+     - by the macros of pair p, at the edge after a write to pair p
+     - on a write to a row of pair p (rows 32p to 32p+31), and in reset
+   * - Bank pair p address (8 bits)
+     - by the macros of pair p, at the edge after an access to pair p
+     - on a read or write of a row of pair p, and in reset
+   * - Row-buffer SRAM and difference-map SRAM clocks
+     - at the macro's enabled edges
+     - when the macro's registered enable is 1, and in reset
+
+The access flags (write, enable and read enables), the read-select
+registers, the read mux and the motion unit's early registers (select
+index and early statistics) load in every cycle. Their return to zero on
+idle edges, and their change in every cycle of a sweep, are the function:
+the read mux gives zero on idle edges, and odd groups and restart groups
+take that zero as their other half.
 
 Floorplan
 ---------
@@ -503,6 +534,21 @@ gate's enable from a register of its own, loaded one cycle ahead with the
 same function, because the clock-gating check at the gate failed by
 48.7 ps on a trial layout where the enable came through the core reset's
 buffer tree.
+
+Release 1.3 recovers power with two changes, each for a figure of the
+power report of release 1.2 (sign-off's power check on its build, run 43,
+at 1.475 GHz). The row-buffer SRAMs and the difference-map SRAM get gates
+of their own, because their clock pins took 3.84, 3.86 and 3.75 mW,
+clocked in every cycle while they are accessed in only part of them. Each
+bank pair's write data and address registers load only on an access to
+their pair, through gates instantiated in the RTL, because the 2,048
+write-data registers took 4.38 mW, loading in every cycle through a hold
+multiplexer, while each pair is written in 5.6% of the workload's cycles
+and accessed in 9.9%. The row-buffer SRAMs are accessed in 45.0% of the
+cycles and the difference-map SRAM in 19.8%, against 90.9% in which their
+clocks ran.
+Synthesis infers no gate on these kept registers. Section Clock gating
+lists the cycles in which each gated group is read.
 
 Timing budgets
 --------------

@@ -228,12 +228,45 @@ module sce_compound #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_request) begin
-      bank_address_s10    <= {8{row_s8[3:0], group_s8[4:1]}};
-      bank_write_data_s10 <= {8{write_high_s9, write_low_s8}};
-    end else if (read_request) begin
-      bank_address_s10    <= {8{row_s0[3:0], group_s0[4:1]}};
+  // Gate each pair's write data and address
+  // A pair's macros read its write data only in a write to that pair and its
+  // address only in an access to that pair, so each group is clocked only
+  // then, and throughout reset (specification, section Clock gating). The
+  // gates are instantiated because synthesis infers none on kept registers.
+  logic [7:0] pair_write;
+  logic [7:0] pair_read;
+  logic [7:0] address_clk;
+  logic [7:0] write_data_clk;
+
+  always_comb begin
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_write[pair] = write_request && row_s8[7:5] == 3'(pair);
+      pair_read[pair]  = read_request && !write_request && row_s0[7:5] == 3'(pair);
+    end
+  end
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_pair_gate
+    sce_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (reset | pair_write[pair] | pair_read[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk[pair])
+    );
+
+    sce_clock_gate u_write_data_gate (
+      .clk         (clk),
+      .enable      (reset | pair_write[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (write_data_clk[pair])
+    );
+
+    always_ff @(posedge address_clk[pair]) begin
+      bank_address_s10[pair] <= write_request ? {row_s8[3:0], group_s8[4:1]}
+                                              : {row_s0[3:0], group_s0[4:1]};
+    end
+
+    always_ff @(posedge write_data_clk[pair]) begin
+      bank_write_data_s10[pair] <= {write_high_s9, write_low_s8};
     end
   end
 

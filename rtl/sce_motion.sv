@@ -98,6 +98,7 @@ module sce_motion #(
 
   sce_sram_diff u_diff (
     .clk        (clk),
+    .reset      (reset),
     .scan_en    (scan_en),
     .enable     (diff_enable),
     .write      (diff_write),

@@ -385,6 +385,7 @@ module sce_rowbuf (
   for (genvar sram = 0; sram < 2; sram++) begin : g_sram
     sce_sram_row u_sram (
       .clk        (clk_engine),
+      .reset      (reset),
       .scan_en    (scan_en),
       .enable     (row_enable[sram]),
       .write      (row_write[sram]),

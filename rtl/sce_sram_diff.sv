@@ -2,6 +2,7 @@
 
 module sce_sram_diff (
   input  logic        clk,
+  input  logic        reset,
   input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
@@ -10,8 +11,18 @@ module sce_sram_diff (
   output logic [63:0] read_data
 );
 
+  logic memory_clk;
+
+  // Open the gate in access cycles and throughout reset
+  sce_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (enable & ~scan_en),
     .we_in   (write),
     .addr_in (address),
