@@ -479,6 +479,15 @@ something.
      - 
      - 
      - 
+   * - 43
+     - 8776276
+     - sign-off --only power of both grades on run 39's build: 216.5 mW at 1.475 GHz, 234.6 mW at 1.6 GHz, broken down by scripts/power_breakdown.py
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -505,6 +514,7 @@ Records:
 - ``run_031_closure_1600.rst``: timing closure at 625 ps, the ECO round that reroutes its changed nets only, and the port register moved for sign-off's clock check
 - ``run_036_clean_signoff.rst``: make signoff of both grades from a clean checkout
 - ``run_039_release_1_2.rst``: release 1.2, make signoff of both grades from a clean checkout, the release runs, and the time of the constraint checks in CI
+- ``run_043_power_breakdown.rst``: power breakdown of release 1.2 at both grades (memories, register groups, clock branches, units), access and gate shares, and the saving predicted for each lever of the power recovery
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
