@@ -39,6 +39,13 @@ files = ["tb/sce_tb_pkg.sv", "tb/sce_mem_probe.sv", "tb/sce_latency_tb.sv"]
 plusargs = ["+period_ns=0.678"]
 timescale = "1ns/1ps"
 
+# Clock gate bench, on the gate cells and the macro pins
+[[extra_bench]]
+top = "sce_gate_tb"
+files = ["tb/sce_tb_pkg.sv", "tb/sce_gate_pkg.sv", "tb/sce_gate_probe.sv", "tb/sce_gate_tb.sv"]
+plusargs = ["+case=tests/cases/restart.txt +period_ns=0.678", "+case=tests/cases/workload.txt +period_ns=0.678"]
+timescale = "1ns/1ps"
+
 # SDC views of this grade
 [[rebuilt]]
 committed = "views/sce_func.sdc"

@@ -45,6 +45,13 @@ files = ["tb/sce_tb_pkg.sv", "tb/sce_mem_probe.sv", "tb/sce_latency_tb.sv"]
 plusargs = ["+period_ns=0.625"]
 timescale = "1ns/100fs"
 
+# Clock gate bench, on the gate cells and the macro pins
+[[extra_bench]]
+top = "sce_gate_tb"
+files = ["tb/sce_tb_pkg.sv", "tb/sce_gate_pkg.sv", "tb/sce_gate_probe.sv", "tb/sce_gate_tb.sv"]
+plusargs = ["+case=tests/cases/restart.txt +period_ns=0.625", "+case=tests/cases/workload.txt +period_ns=0.625"]
+timescale = "1ns/100fs"
+
 # SDC views of this grade
 # The 1.475 GHz grade checks its own pair; the GDS, LEF, Liberty, netlist and
 # SPEF views serve both.
