@@ -51,18 +51,7 @@ proc eco_extract {label} {
 }
 
 # Read parasitics
-# Sign-off's own extraction of each corner is read where it is given, and
-# the flow's extraction otherwise.
-set spef_dir [expr {[info exists ::env(SCE_ECO_SPEF_DIR)] ? $::env(SCE_ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_dir/$corner.spef
-  }
-  puts "ECO: parasitics from $spef_dir"
-} else {
-  eco_extract before
-  puts "ECO: parasitics from the flow's extraction"
-}
+eco_extract before
 
 proc eco_report {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

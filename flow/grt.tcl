@@ -124,7 +124,7 @@ proc sce_scan_successor {flop port_driver} {
         lappend found $iterm
       } elseif {$inst eq $port_driver} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set output [lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -152,7 +152,7 @@ proc sce_chain_order {chain} {
       set inst [$iterm getInst]
       if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
         set first $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
