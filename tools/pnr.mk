@@ -139,9 +139,8 @@ final: route
 
 # ECO round on the routed database
 # It always starts again from the flow's 6_final.odb and writes a variant of
-# its own, whose report and GDS the flow then makes. SCE_ECO_SPEF_DIR may name
-# a folder with slow.spef and fast.spef from sign-off.
-SCE_ECO_SPEF_DIR ?=
+# its own, whose report and GDS the flow then makes. No step reads sign-off's
+# output.
 PNR_ECO_RESULTS = $(PNR_WORK)/results/asap7/sce/eco
 PNR_ECO_LOGS = $(PNR_WORK)/logs/asap7/sce/eco
 eco: final
@@ -151,7 +150,7 @@ eco: final
 	cp $(PNR_RESULTS)/6_final.odb $(PNR_ECO_RESULTS)/6_0_eco_input.odb
 	cp $(PNR_RESULTS)/6_final.sdc $(PNR_ECO_RESULTS)/6_0_eco_input.sdc
 	$(PNR_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  SCE_ECO_SPEF_DIR=$(SCE_ECO_SPEF_DIR) run > $(PNR_WORK)/eco_run.log 2>&1 \
+	  run > $(PNR_WORK)/eco_run.log 2>&1 \
 	  || { tail -30 $(PNR_WORK)/eco_run.log; exit 1; }
 	@grep "^ECO" $(PNR_WORK)/eco_run.log
 	$(PNR_MAKE) FLOW_VARIANT=eco do-6_report do-gds
