@@ -488,6 +488,15 @@ something.
      - 
      - 
      - 
+   * - 44
+     - 426f322
+     - memory gates and pair-gated bank registers, flow through the ECO, sign-off --only power,slack of both grades: 197.9 mW at 1.475 GHz, 214.6 mW at 1.6 GHz
+     - +73.7 / +20.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 
+     - 0
+     - 
 
 Records:
 
@@ -515,6 +524,7 @@ Records:
 - ``run_036_clean_signoff.rst``: make signoff of both grades from a clean checkout
 - ``run_039_release_1_2.rst``: release 1.2, make signoff of both grades from a clean checkout, the release runs, and the time of the constraint checks in CI
 - ``run_043_power_breakdown.rst``: power breakdown of release 1.2 at both grades (memories, register groups, clock branches, units), access and gate shares, and the saving predicted for each lever of the power recovery
+- ``run_044_memory_and_register_gates.rst``: the memory gates and the pair-gated bank registers, power by part before and after at both grades
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 

@@ -464,6 +464,8 @@ def main():
     parser.add_argument("--synth", default=os.path.join(ROOT, "build/sce/synth/sce.v"),
                         help="synthesized netlist, checked against the report's hash; '' to skip")
     parser.add_argument("--tree", help="clock-tree census of the same layout (optional)")
+    parser.add_argument("--tables-only", action="store_true",
+                        help="print the tables and leave out the levers, for a design that has them")
     parser.add_argument("--groups", type=int, default=0,
                         help="print only the N register groups of highest power")
     args = parser.parse_args()
@@ -896,6 +898,11 @@ def run(args):
                             f"scale by size: at most {mw(upsized_bound):.3f} mW")
     else:
         resize_lines.append("synthesized netlist not given: resized cells not counted")
+
+    if args.tables_only:
+        progress("levers left out (--tables-only)")
+        progress("done")
+        return
 
     # Lever 1: own gates for the row and difference SRAMs
     progress("predicting the levers")
