@@ -64,6 +64,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_edges.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export SCE_PIN_PLACES = $(FLOW_DIR)/pin_places.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mouths.tcl

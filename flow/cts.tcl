@@ -38,9 +38,19 @@ foreach port [$block getBTerms] {
   set name [string map {[ _ ] {}} [$port getName]]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name ${name}_input -net_name ${name}_buffered -location $location
-  if {[string match rst_* $name]} {
-    set_dont_touch [get_cells ${name}_input*]
-  }
   puts "Clock tree: input buffer on [$port getName]"
+}
+
+# Keep the resets' input buffers
+# Repair takes a reset port's buffer out again as idle, whether this hook
+# or the port buffering put it in (rst_core_n in run 44), so every buffer
+# on a reset port's net is kept from changes.
+foreach port {rst_core_n rst_ring_n} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      puts "Clock tree: input buffer on $port kept"
+    }
+  }
 }
 detailed_placement

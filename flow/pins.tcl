@@ -53,3 +53,9 @@ set_io_pin_constraint -region right:$east_range -pin_names [get_ports {co_*}]
 # Ring, ring clock and reset, scan
 set_io_pin_constraint -region bottom:$south_range \
   -pin_names [get_ports {ring_* clk_ring rst_ring_n scan_*}]
+
+# Keep release 1.2's pin places
+# The pins were frozen with the outline, and the integrated top takes the
+# block's abstract as it stands, so every signal pin is placed where the
+# release 1.2 abstract has it. The placer then has no pin left to move.
+source $::env(SCE_PIN_PLACES)
