@@ -50,7 +50,7 @@ PNR_STAGES = \
   macros:2_2_floorplan_macro.odb:flow/macros.tcl \
   tapcell:2_3_floorplan_tapcell.odb:flow/tapcell.tcl \
   pdn:2_4_floorplan_pdn.odb:flow/pdn.tcl,flow/pdn_edges.tcl \
-  pins:3_2_place_iop.odb:flow/pins.tcl \
+  pins:3_2_place_iop.odb:flow/pins.tcl,flow/pin_places.tcl \
   stitch:3_3_place_gp.odb:flow/scan_stitch.tcl,flow/mouths.tcl,flow/mouths_clear.tcl \
   cts:4_1_cts.odb:flow/cts.tcl,flow/post_cts.tcl,flow/clone.tcl \
   grt:5_1_grt.odb:flow/grt.tcl \
