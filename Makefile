@@ -14,7 +14,7 @@ include flow/grade.mk
 # Tool rules
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all layout-picture model cases ci ci-steps ci-function ci-early ci-floorplan ci-layout ci-equiv signoff own-checks
+.PHONY: all layout-picture model cases compare-1-2-grades ci ci-steps ci-function ci-early ci-floorplan ci-layout ci-equiv signoff own-checks
 
 all: eco views
 
@@ -51,6 +51,11 @@ ci-layout: eco
 ci-equiv: eco
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(FINAL_DIR)/sce.v
 
+# Comparison with release 1.2 at both grades' periods
+compare-1-2-grades:
+	$(MAKE) --no-print-directory compare-1-2 COMPARE_DIR=build/compare_1_2_678 COMPARE_PERIOD_NS=0.678
+	$(MAKE) --no-print-directory compare-1-2 COMPARE_DIR=build/compare_1_2_625 COMPARE_PERIOD_NS=0.625
+
 # Run the independent steps side by side
 # The bench and mutant runs take six threads beside the flow's eight, and
 # each step's output is printed whole once it ends.
@@ -59,7 +64,7 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget ci-steps SIGNOFF_JOBS=6 EQUIV_THREADS=4
 	@echo "ci: passed"
 
-ci-steps: model ci-function compare-1-2 gate-bench gate-bench-plants synth equiv ci-early ci-floorplan ci-layout ci-equiv
+ci-steps: model ci-function compare-1-2-grades gate-bench gate-bench-plants synth equiv ci-early ci-floorplan ci-layout ci-equiv
 
 # Order the flow's stages for parallel make
 pnr-inputs: synth

@@ -8,7 +8,8 @@ flow run that covers it. Findings R1 to R6 come from the first review of
 the plan, R7 to R10 from a second reading of it, and R11 and R12 from
 working the row-buffer schedule through while the specification and the
 RTL were written. SG1 to SG4 come from the review of the 1.6 GHz grade's
-plan, before its constraints and configuration were written.
+plan, before its constraints and configuration were written, and PR1 to
+PR5 from the review of the power recovery's plan, before its RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,93 @@ plan, before its constraints and configuration were written.
      - medium
      - CI's layout step times both configurations side by side, with open 1.6 GHz items under ``sce_1600`` in the pending list. A whole sign-off runs and records both names from one build, and both grades are released together.
      - CI's layout step for both configurations, and ``record`` and ``--release`` of both (runs 34 to 36 and 39 to 41)
+   * - PR1
+     - The plan gated the read-select registers and held the read mux. The select drops to zero on write and idle edges, and odd groups and restart groups take the mux's zero as their other half, so a held select ORs stale bank data into C in row 0 of every frame and the first row of each bank.
+     - high
+     - The read-select registers and the read mux load in every cycle, as before.
+     - comparison with release 1.2 (every run), the top-level bench on the RTL and both netlists
+   * - PR2
+     - The plan gated all bank access registers on the pair being written. They also carry every read address, and the access flags must return to zero each cycle, so reads would use the last write address, and a gate without reset in its enable blocks the synchronous reset.
+     - high
+     - A pair's write data loads on a write to that pair, its address on any access to it, both with reset in the gate's enable, and the access flags stay ungated.
+     - comparison with release 1.2 (runs ``reset_core``, ``reset_both`` and ``restart`` among them), the clock gate bench's bank-pin check, latencies 9 and 12 on the RTL and the routed netlist
+   * - PR3
+     - The motion unit's early registers load in every cycle with no enable that lines up with them, and gating them on the nearest one gives the first two regions of a sweep after a pause stale statistics.
+     - medium
+     - They stay ungated. Before a group is gated, the specification lists the cycles in which its value is read (section Clock gating).
+     - comparison with release 1.2 (``workload``, ``stalls``)
+   * - PR4
+     - The RTL comparison and the routed equivalence compare with the changed RTL, so they cannot show that results are kept, and PR1 to PR3 would pass both.
+     - medium
+     - A comparison of every output port in every cycle of the changed RTL against release 1.2's RTL, over every run of the bench, in CI.
+     - the comparison, which fails on a planted change of pair 3's address or write-data enable; sign-off's mutants with the clock gate bench as an extra bench
+   * - PR5
+     - The latency bench counts engine-clock edges at a row SRAM's clock pin, so with row gates its idle checks pass whatever the engine gate does.
+     - low
+     - A clock gate bench of its own probes the engine gate's output and every memory gate.
+     - the clock gate bench, which fails on a planted engine enable held high
+
+RTL changes of release 1.3
+--------------------------
+
+After the two RTL changes were written, a reviewer with no part in them
+tried to break them, by reasoning and by simulation against release 1.2's
+RTL with stimuli of its own beside the project's runs. No case broke them.
+MG is the memory gates (the row-buffer and difference-map SRAMs' own
+gates) and PG the pair-gated write data and address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - Change
+     - Case tried
+     - Result
+     - Covered by
+   * - MG, PG
+     - Every run of the bench at 678 ps, with every access of all 19 memories (write flag, address, write data), their final contents and the registers that take read data compared with release 1.2
+     - holds
+     - comparison with release 1.2 (ports only); clock gate bench (bank pins, ``restart`` and ``workload`` cases)
+   * - MG, PG
+     - The same runs at 625 ps
+     - holds
+     - comparison with release 1.2 at 625 ps (CI)
+   * - PG
+     - A core reset at each of 64 consecutive beats of a blend frame, and of a restart frame
+     - holds
+     - in part: bench runs ``restart`` (one random beat) and ``reset_core``
+   * - PG
+     - A core reset in each of the 128 cycles after a frame's last beat, while the last rows drain
+     - holds
+     - none in the project
+   * - MG, PG
+     - ``scan_en`` pulses of 1 to 12 cycles and scan windows of 20 to 200 cycles in mid-frame, then function again
+     - holds, both copies drop the same accesses
+     - none in the project: every bench holds ``scan_en`` low
+   * - MG, PG
+     - The engine clock gate forced off for 1 to 30 cycles in mid-sweep (not reachable in the design)
+     - holds, both copies alike
+     - none in the project
+   * - PG
+     - Random issue streams at the compound unit, reads and writes on one edge, pair-boundary rows, random reset pulses (9 runs of 3 million cycles)
+     - holds
+     - none in the project
+   * - PG
+     - A proof by k-induction that whenever a bank's enable register is 1 its pair's address equals release 1.2's, and on a write its write data too (one data bit, clock toggling every step, macros as stubs)
+     - proved
+     - none in the project
+   * - MG, PG
+     - Each gate's enable against the ICG latch's phase: every enable comes from rising-edge registers or ``scan_en``
+     - holds at RTL
+     - sign-off's ``slack`` times the gates' enable checks
+   * - PG
+     - Gated registers that need a reset value: none had one in release 1.2, and what they load in reset is never read, because reset clears the bank enables
+     - holds
+     - comparison with release 1.2 (``reset_*`` runs)
+
+The cases marked "none in the project" ran only in the reviewer's own
+simulations and proof, which are not part of the repository. They are a
+weakness of the project's tests: no bench of the project drives
+``scan_en`` in function, resets the core while the last rows drain, or
+runs the compound unit on random issue streams.
+
