@@ -1,316 +1,333 @@
 # Written by scripts/write_pin_places.py from the abstract view of release 1.2 (commit 8776276); do not edit.
-# Each signal pin keeps the place and shape that the abstract gives it.
-place_pin -pin_name {clk_core} -layer M4 -location {0.0420 140.7480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {clk_ring} -layer M5 -location {241.6440 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {co_data[0]} -layer M4 -location {421.1580 88.0440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[100]} -layer M4 -location {421.1580 88.9080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[101]} -layer M4 -location {421.1580 89.2920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[102]} -layer M4 -location {421.1580 88.3320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[103]} -layer M4 -location {421.1580 89.1960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[104]} -layer M4 -location {421.1580 88.4280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[105]} -layer M4 -location {421.1580 88.8120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[106]} -layer M6 -location {421.1655 88.8480} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[107]} -layer M6 -location {421.1655 88.9760} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[108]} -layer M4 -location {421.1580 89.0040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[109]} -layer M4 -location {421.1580 88.5240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[10]} -layer M6 -location {421.1655 88.0800} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[110]} -layer M4 -location {421.1580 89.1000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[111]} -layer M6 -location {421.1655 88.5920} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[112]} -layer M4 -location {421.1580 88.1400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[113]} -layer M6 -location {421.1655 88.2080} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[114]} -layer M4 -location {421.1580 88.2360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[115]} -layer M6 -location {421.1655 88.3360} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[116]} -layer M6 -location {421.1655 88.4640} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[117]} -layer M4 -location {421.1580 88.6200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[118]} -layer M4 -location {421.1580 88.7160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[119]} -layer M6 -location {421.1655 88.7200} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[11]} -layer M6 -location {421.1655 89.1040} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[120]} -layer M6 -location {421.1655 89.2320} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[121]} -layer M6 -location {421.1655 89.3600} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[122]} -layer M4 -location {421.1580 89.3880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[123]} -layer M4 -location {421.1580 89.5800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[124]} -layer M6 -location {421.1655 89.6160} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[125]} -layer M4 -location {421.1580 89.4840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[126]} -layer M6 -location {421.1655 89.4880} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[127]} -layer M4 -location {421.1580 89.6760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[12]} -layer M6 -location {421.1655 89.7440} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[13]} -layer M4 -location {421.1580 89.7720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[14]} -layer M4 -location {421.1580 89.8680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[15]} -layer M6 -location {421.1655 89.8720} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[16]} -layer M4 -location {421.1580 89.9640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[17]} -layer M6 -location {421.1655 90.0000} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[18]} -layer M4 -location {421.1580 90.0600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[19]} -layer M6 -location {421.1655 90.1280} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[1]} -layer M4 -location {421.1580 90.1560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[20]} -layer M4 -location {421.1580 90.2520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[21]} -layer M6 -location {421.1655 90.2560} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[22]} -layer M4 -location {421.1580 90.3480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[23]} -layer M6 -location {421.1655 90.3840} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[24]} -layer M4 -location {421.1580 90.4440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[25]} -layer M6 -location {421.1655 90.5120} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[26]} -layer M4 -location {421.1580 90.5400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[27]} -layer M4 -location {421.1580 90.6360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[28]} -layer M6 -location {421.1655 90.6400} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[29]} -layer M4 -location {421.1580 90.7320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[2]} -layer M6 -location {421.1655 90.7680} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[30]} -layer M4 -location {421.1580 90.8280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[31]} -layer M6 -location {421.1655 90.8960} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[32]} -layer M6 -location {421.1655 91.6640} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[33]} -layer M4 -location {421.1580 91.3080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[34]} -layer M4 -location {421.1580 92.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[35]} -layer M6 -location {421.1655 92.5600} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[36]} -layer M4 -location {421.1580 92.6520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[37]} -layer M4 -location {421.1580 90.9240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[38]} -layer M4 -location {421.1580 91.4040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[39]} -layer M6 -location {421.1655 91.0240} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[3]} -layer M4 -location {421.1580 91.0200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[40]} -layer M4 -location {421.1580 93.3240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[41]} -layer M4 -location {421.1580 91.1160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[42]} -layer M4 -location {421.1580 91.6920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[43]} -layer M6 -location {421.1655 91.1520} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[44]} -layer M4 -location {421.1580 91.2120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[45]} -layer M6 -location {421.1655 91.2800} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[46]} -layer M6 -location {421.1655 91.4080} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[47]} -layer M6 -location {421.1655 92.6880} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[48]} -layer M4 -location {421.1580 91.5000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[49]} -layer M4 -location {421.1580 91.7880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[4]} -layer M6 -location {421.1655 91.5360} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[50]} -layer M4 -location {421.1580 91.5960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[51]} -layer M6 -location {421.1655 91.7920} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[52]} -layer M4 -location {421.1580 91.8840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[53]} -layer M6 -location {421.1655 91.9200} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[54]} -layer M4 -location {421.1580 91.9800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[55]} -layer M6 -location {421.1655 92.0480} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[56]} -layer M4 -location {421.1580 92.0760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[57]} -layer M4 -location {421.1580 92.1720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[58]} -layer M6 -location {421.1655 92.1760} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[59]} -layer M4 -location {421.1580 92.2680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[5]} -layer M6 -location {421.1655 92.3040} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[60]} -layer M4 -location {421.1580 92.3640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[61]} -layer M6 -location {421.1655 92.4320} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[62]} -layer M4 -location {421.1580 92.4600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[63]} -layer M4 -location {421.1580 92.7480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[64]} -layer M6 -location {421.1655 92.8160} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[65]} -layer M4 -location {421.1580 92.8440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[66]} -layer M4 -location {421.1580 92.9400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[67]} -layer M6 -location {421.1655 92.9440} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[68]} -layer M4 -location {421.1580 93.0360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[69]} -layer M6 -location {421.1655 93.0720} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[6]} -layer M4 -location {421.1580 93.1320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[70]} -layer M6 -location {421.1655 93.2000} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[71]} -layer M4 -location {421.1580 93.2280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[72]} -layer M6 -location {421.1655 93.3280} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[73]} -layer M4 -location {421.1580 93.4200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[74]} -layer M6 -location {421.1655 93.4560} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[75]} -layer M4 -location {421.1580 93.5160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[76]} -layer M6 -location {421.1655 93.5840} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[77]} -layer M4 -location {421.1580 93.6120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[78]} -layer M4 -location {421.1580 93.7080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[79]} -layer M6 -location {421.1655 93.7120} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[7]} -layer M4 -location {421.1580 93.8040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[80]} -layer M6 -location {421.1655 93.8400} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[81]} -layer M4 -location {421.1580 93.9000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[82]} -layer M6 -location {421.1655 93.9680} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[83]} -layer M4 -location {421.1580 93.9960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[84]} -layer M4 -location {421.1580 94.0920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[85]} -layer M6 -location {421.1655 94.0960} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[86]} -layer M4 -location {421.1580 94.1880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[87]} -layer M6 -location {421.1655 94.2240} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[88]} -layer M4 -location {421.1580 94.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[89]} -layer M6 -location {421.1655 94.3520} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[8]} -layer M4 -location {421.1580 94.3800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[90]} -layer M4 -location {421.1580 94.4760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[91]} -layer M6 -location {421.1655 94.4800} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[92]} -layer M4 -location {421.1580 94.5720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[93]} -layer M6 -location {421.1655 94.6080} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[94]} -layer M4 -location {421.1580 94.6680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[95]} -layer M6 -location {421.1655 94.7360} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[96]} -layer M4 -location {421.1580 94.7640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[97]} -layer M4 -location {421.1580 94.8600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[98]} -layer M6 -location {421.1655 94.8640} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_data[99]} -layer M4 -location {421.1580 94.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {co_data[9]} -layer M6 -location {421.1655 94.9920} -pin_size {0.0690 0.0320}
-place_pin -pin_name {co_valid} -layer M4 -location {421.1580 95.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {frame_start} -layer M6 -location {0.0345 143.3760} -pin_size {0.0690 0.0320}
-place_pin -pin_name {ring_in_data[0]} -layer M7 -location {241.6800 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_in_data[1]} -layer M5 -location {241.7400 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_in_data[2]} -layer M7 -location {241.8080 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_in_data[3]} -layer M5 -location {241.8360 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_in_data[4]} -layer M5 -location {241.9320 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_in_data[5]} -layer M7 -location {241.9360 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_in_data[6]} -layer M5 -location {242.0280 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_in_data[7]} -layer M7 -location {242.0640 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_in_valid} -layer M5 -location {242.1240 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_out_data[0]} -layer M7 -location {242.1920 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_out_data[1]} -layer M5 -location {242.2200 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_out_data[2]} -layer M5 -location {242.3160 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_out_data[3]} -layer M7 -location {242.3200 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_out_data[4]} -layer M5 -location {242.4120 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_out_data[5]} -layer M7 -location {242.4480 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_out_data[6]} -layer M5 -location {242.5080 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ring_out_data[7]} -layer M7 -location {242.5760 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {ring_out_valid} -layer M5 -location {242.6040 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {rst_core_n} -layer M6 -location {0.0345 143.2480} -pin_size {0.0690 0.0320}
-place_pin -pin_name {rst_ring_n} -layer M5 -location {242.7000 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_in[0]} -layer M5 -location {258.5400 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_in[1]} -layer M7 -location {258.5760 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_core_in[2]} -layer M5 -location {258.6360 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_in[3]} -layer M7 -location {258.7040 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_core_in[4]} -layer M5 -location {258.7320 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_in[5]} -layer M5 -location {258.8280 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_in[6]} -layer M7 -location {258.8320 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_core_in[7]} -layer M7 -location {258.9600 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_core_out[0]} -layer M7 -location {242.7040 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_core_out[1]} -layer M5 -location {242.7960 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_out[2]} -layer M7 -location {242.8320 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_core_out[3]} -layer M5 -location {242.8920 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_out[4]} -layer M7 -location {242.9600 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_core_out[5]} -layer M5 -location {242.9880 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_out[6]} -layer M5 -location {243.0840 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_core_out[7]} -layer M7 -location {243.0880 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_en} -layer M7 -location {243.3440 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {scan_ring_in} -layer M5 -location {259.0200 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_ring_out} -layer M7 -location {243.2160 0.0345} -pin_size {0.0320 0.0690}
-place_pin -pin_name {si_angle[0]} -layer M4 -location {0.0420 143.2440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_angle[1]} -layer M4 -location {0.0420 143.1480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_angle[2]} -layer M6 -location {0.0345 143.1200} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_angle[3]} -layer M4 -location {0.0420 143.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[0]} -layer M6 -location {0.0345 142.9920} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[100]} -layer M6 -location {0.0345 190.2240} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[101]} -layer M4 -location {0.0420 190.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[102]} -layer M6 -location {0.0345 190.3520} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[103]} -layer M4 -location {0.0420 190.3800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[104]} -layer M4 -location {0.0420 190.4760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[105]} -layer M6 -location {0.0345 190.4800} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[106]} -layer M4 -location {0.0420 190.5720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[107]} -layer M6 -location {0.0345 190.6080} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[108]} -layer M4 -location {0.0420 190.6680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[109]} -layer M4 -location {0.0420 190.8600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[10]} -layer M6 -location {0.0345 139.7920} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[110]} -layer M6 -location {0.0345 190.7360} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[111]} -layer M4 -location {0.0420 190.7640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[112]} -layer M6 -location {0.0345 190.8640} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[113]} -layer M4 -location {0.0420 190.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[114]} -layer M4 -location {0.0420 142.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[115]} -layer M6 -location {0.0345 142.8640} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[116]} -layer M4 -location {0.0420 142.8600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[117]} -layer M4 -location {0.0420 142.7640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[118]} -layer M6 -location {0.0345 142.7360} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[119]} -layer M4 -location {0.0420 142.6680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[11]} -layer M4 -location {0.0420 139.6920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[120]} -layer M6 -location {0.0345 142.6080} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[121]} -layer M4 -location {0.0420 142.5720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[122]} -layer M6 -location {0.0345 142.4800} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[123]} -layer M4 -location {0.0420 142.4760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[124]} -layer M4 -location {0.0420 142.3800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[125]} -layer M6 -location {0.0345 142.3520} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[126]} -layer M4 -location {0.0420 142.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[127]} -layer M6 -location {0.0345 142.2240} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[12]} -layer M6 -location {0.0345 140.3040} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[13]} -layer M4 -location {0.0420 140.3640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[14]} -layer M4 -location {0.0420 139.5960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[15]} -layer M6 -location {0.0345 139.6640} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[16]} -layer M4 -location {0.0420 137.1000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[17]} -layer M6 -location {0.0345 137.1040} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[18]} -layer M4 -location {0.0420 137.1960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[19]} -layer M6 -location {0.0345 139.2800} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[1]} -layer M4 -location {0.0420 142.1880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[20]} -layer M4 -location {0.0420 139.5000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[21]} -layer M6 -location {0.0345 139.5360} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[22]} -layer M6 -location {0.0345 137.2320} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[23]} -layer M6 -location {0.0345 139.4080} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[24]} -layer M4 -location {0.0420 137.2920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[25]} -layer M4 -location {0.0420 139.4040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[26]} -layer M4 -location {0.0420 139.3080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[27]} -layer M6 -location {0.0345 140.1760} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[28]} -layer M4 -location {0.0420 140.6520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[29]} -layer M4 -location {0.0420 140.4600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[2]} -layer M6 -location {0.0345 142.0960} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[30]} -layer M6 -location {0.0345 140.5600} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[31]} -layer M4 -location {0.0420 139.2120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[32]} -layer M4 -location {0.0420 140.9400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[33]} -layer M4 -location {0.0420 140.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[34]} -layer M4 -location {0.0420 140.8440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[35]} -layer M6 -location {0.0345 140.4320} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[36]} -layer M4 -location {0.0420 142.0920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[37]} -layer M4 -location {0.0420 141.9960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[38]} -layer M4 -location {0.0420 140.2680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[39]} -layer M6 -location {0.0345 141.9680} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[3]} -layer M4 -location {0.0420 141.9000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[40]} -layer M6 -location {0.0345 141.8400} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[41]} -layer M4 -location {0.0420 141.8040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[42]} -layer M6 -location {0.0345 141.7120} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[43]} -layer M4 -location {0.0420 141.7080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[44]} -layer M4 -location {0.0420 141.6120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[45]} -layer M6 -location {0.0345 141.5840} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[46]} -layer M4 -location {0.0420 141.5160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[47]} -layer M4 -location {0.0420 141.4200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[48]} -layer M4 -location {0.0420 141.3240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[49]} -layer M4 -location {0.0420 141.2280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[4]} -layer M4 -location {0.0420 140.1720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[50]} -layer M4 -location {0.0420 141.1320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[51]} -layer M4 -location {0.0420 141.0360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[52]} -layer M4 -location {0.0420 140.0760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[53]} -layer M6 -location {0.0345 140.0480} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[54]} -layer M4 -location {0.0420 139.9800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[55]} -layer M6 -location {0.0345 139.9200} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[56]} -layer M4 -location {0.0420 139.8840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[57]} -layer M4 -location {0.0420 139.7880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[58]} -layer M6 -location {0.0345 139.1520} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[59]} -layer M4 -location {0.0420 139.1160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[5]} -layer M6 -location {0.0345 139.0240} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[60]} -layer M4 -location {0.0420 139.0200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[61]} -layer M4 -location {0.0420 138.9240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[62]} -layer M6 -location {0.0345 138.8960} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[63]} -layer M4 -location {0.0420 138.8280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[64]} -layer M6 -location {0.0345 138.7680} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[65]} -layer M4 -location {0.0420 138.7320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[66]} -layer M6 -location {0.0345 138.6400} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[67]} -layer M4 -location {0.0420 138.6360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[68]} -layer M6 -location {0.0345 190.9920} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[69]} -layer M4 -location {0.0420 191.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[6]} -layer M4 -location {0.0420 138.5400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[70]} -layer M4 -location {0.0420 192.3960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[71]} -layer M6 -location {0.0345 138.5120} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[72]} -layer M4 -location {0.0420 138.4440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[73]} -layer M6 -location {0.0345 191.1200} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[74]} -layer M6 -location {0.0345 138.3840} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[75]} -layer M4 -location {0.0420 191.6280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[76]} -layer M6 -location {0.0345 192.5280} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[77]} -layer M4 -location {0.0420 192.4920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[78]} -layer M6 -location {0.0345 192.4000} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[79]} -layer M4 -location {0.0420 192.3000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[7]} -layer M4 -location {0.0420 138.3480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[80]} -layer M6 -location {0.0345 192.2720} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[81]} -layer M4 -location {0.0420 192.2040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[82]} -layer M6 -location {0.0345 192.1440} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[83]} -layer M4 -location {0.0420 192.1080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[84]} -layer M4 -location {0.0420 191.1480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[85]} -layer M4 -location {0.0420 191.2440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[86]} -layer M6 -location {0.0345 191.2480} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[87]} -layer M4 -location {0.0420 191.3400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[88]} -layer M6 -location {0.0345 191.3760} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[89]} -layer M4 -location {0.0420 191.4360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[8]} -layer M6 -location {0.0345 138.2560} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[90]} -layer M6 -location {0.0345 191.5040} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[91]} -layer M4 -location {0.0420 191.5320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[92]} -layer M6 -location {0.0345 191.6320} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[93]} -layer M4 -location {0.0420 191.7240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[94]} -layer M6 -location {0.0345 191.7600} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[95]} -layer M4 -location {0.0420 191.8200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[96]} -layer M6 -location {0.0345 191.8880} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[97]} -layer M4 -location {0.0420 191.9160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[98]} -layer M4 -location {0.0420 192.0120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_data[99]} -layer M6 -location {0.0345 192.0160} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_data[9]} -layer M4 -location {0.0420 138.2520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_last} -layer M4 -location {0.0420 138.1560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_ready} -layer M6 -location {0.0345 138.1280} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_row[0]} -layer M4 -location {0.0420 138.0600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_row[1]} -layer M6 -location {0.0345 138.0000} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_row[2]} -layer M4 -location {0.0420 137.9640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_row[3]} -layer M6 -location {0.0345 137.8720} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_row[4]} -layer M4 -location {0.0420 137.8680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_row[5]} -layer M4 -location {0.0420 137.7720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_row[6]} -layer M6 -location {0.0345 137.7440} -pin_size {0.0690 0.0320}
-place_pin -pin_name {si_row[7]} -layer M4 -location {0.0420 137.6760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {si_valid} -layer M6 -location {0.0345 137.6160} -pin_size {0.0690 0.0320}
+# Each signal pin gets the shape that the abstract gives it, fixed, so
+# that the pin placer leaves it there.
+set pin_block [ord::get_db_block]
+set pin_dbu [$pin_block getDbUnitsPerMicron]
+proc sce_place_pin {name layer x1 y1 x2 y2} {
+  global pin_block pin_dbu
+  set bterm [$pin_block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $pin_dbu)}}]
+  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] {*}$box
+  $bpin setPlacementStatus FIRM
+}
+sce_place_pin {clk_core} M4 0 140.736 0.084 140.76
+sce_place_pin {clk_ring} M5 241.632 0 241.656 0.084
+sce_place_pin {co_data[0]} M4 421.116 88.032 421.2 88.056
+sce_place_pin {co_data[100]} M4 421.116 88.896 421.2 88.92
+sce_place_pin {co_data[101]} M4 421.116 89.28 421.2 89.304
+sce_place_pin {co_data[102]} M4 421.116 88.32 421.2 88.344
+sce_place_pin {co_data[103]} M4 421.116 89.184 421.2 89.208
+sce_place_pin {co_data[104]} M4 421.116 88.416 421.2 88.44
+sce_place_pin {co_data[105]} M4 421.116 88.8 421.2 88.824
+sce_place_pin {co_data[106]} M6 421.131 88.832 421.2 88.864
+sce_place_pin {co_data[107]} M6 421.131 88.96 421.2 88.992
+sce_place_pin {co_data[108]} M4 421.116 88.992 421.2 89.016
+sce_place_pin {co_data[109]} M4 421.116 88.512 421.2 88.536
+sce_place_pin {co_data[10]} M6 421.131 88.064 421.2 88.096
+sce_place_pin {co_data[110]} M4 421.116 89.088 421.2 89.112
+sce_place_pin {co_data[111]} M6 421.131 88.576 421.2 88.608
+sce_place_pin {co_data[112]} M4 421.116 88.128 421.2 88.152
+sce_place_pin {co_data[113]} M6 421.131 88.192 421.2 88.224
+sce_place_pin {co_data[114]} M4 421.116 88.224 421.2 88.248
+sce_place_pin {co_data[115]} M6 421.131 88.32 421.2 88.352
+sce_place_pin {co_data[116]} M6 421.131 88.448 421.2 88.48
+sce_place_pin {co_data[117]} M4 421.116 88.608 421.2 88.632
+sce_place_pin {co_data[118]} M4 421.116 88.704 421.2 88.728
+sce_place_pin {co_data[119]} M6 421.131 88.704 421.2 88.736
+sce_place_pin {co_data[11]} M6 421.131 89.088 421.2 89.12
+sce_place_pin {co_data[120]} M6 421.131 89.216 421.2 89.248
+sce_place_pin {co_data[121]} M6 421.131 89.344 421.2 89.376
+sce_place_pin {co_data[122]} M4 421.116 89.376 421.2 89.4
+sce_place_pin {co_data[123]} M4 421.116 89.568 421.2 89.592
+sce_place_pin {co_data[124]} M6 421.131 89.6 421.2 89.632
+sce_place_pin {co_data[125]} M4 421.116 89.472 421.2 89.496
+sce_place_pin {co_data[126]} M6 421.131 89.472 421.2 89.504
+sce_place_pin {co_data[127]} M4 421.116 89.664 421.2 89.688
+sce_place_pin {co_data[12]} M6 421.131 89.728 421.2 89.76
+sce_place_pin {co_data[13]} M4 421.116 89.76 421.2 89.784
+sce_place_pin {co_data[14]} M4 421.116 89.856 421.2 89.88
+sce_place_pin {co_data[15]} M6 421.131 89.856 421.2 89.888
+sce_place_pin {co_data[16]} M4 421.116 89.952 421.2 89.976
+sce_place_pin {co_data[17]} M6 421.131 89.984 421.2 90.016
+sce_place_pin {co_data[18]} M4 421.116 90.048 421.2 90.072
+sce_place_pin {co_data[19]} M6 421.131 90.112 421.2 90.144
+sce_place_pin {co_data[1]} M4 421.116 90.144 421.2 90.168
+sce_place_pin {co_data[20]} M4 421.116 90.24 421.2 90.264
+sce_place_pin {co_data[21]} M6 421.131 90.24 421.2 90.272
+sce_place_pin {co_data[22]} M4 421.116 90.336 421.2 90.36
+sce_place_pin {co_data[23]} M6 421.131 90.368 421.2 90.4
+sce_place_pin {co_data[24]} M4 421.116 90.432 421.2 90.456
+sce_place_pin {co_data[25]} M6 421.131 90.496 421.2 90.528
+sce_place_pin {co_data[26]} M4 421.116 90.528 421.2 90.552
+sce_place_pin {co_data[27]} M4 421.116 90.624 421.2 90.648
+sce_place_pin {co_data[28]} M6 421.131 90.624 421.2 90.656
+sce_place_pin {co_data[29]} M4 421.116 90.72 421.2 90.744
+sce_place_pin {co_data[2]} M6 421.131 90.752 421.2 90.784
+sce_place_pin {co_data[30]} M4 421.116 90.816 421.2 90.84
+sce_place_pin {co_data[31]} M6 421.131 90.88 421.2 90.912
+sce_place_pin {co_data[32]} M6 421.131 91.648 421.2 91.68
+sce_place_pin {co_data[33]} M4 421.116 91.296 421.2 91.32
+sce_place_pin {co_data[34]} M4 421.116 92.544 421.2 92.568
+sce_place_pin {co_data[35]} M6 421.131 92.544 421.2 92.576
+sce_place_pin {co_data[36]} M4 421.116 92.64 421.2 92.664
+sce_place_pin {co_data[37]} M4 421.116 90.912 421.2 90.936
+sce_place_pin {co_data[38]} M4 421.116 91.392 421.2 91.416
+sce_place_pin {co_data[39]} M6 421.131 91.008 421.2 91.04
+sce_place_pin {co_data[3]} M4 421.116 91.008 421.2 91.032
+sce_place_pin {co_data[40]} M4 421.116 93.312 421.2 93.336
+sce_place_pin {co_data[41]} M4 421.116 91.104 421.2 91.128
+sce_place_pin {co_data[42]} M4 421.116 91.68 421.2 91.704
+sce_place_pin {co_data[43]} M6 421.131 91.136 421.2 91.168
+sce_place_pin {co_data[44]} M4 421.116 91.2 421.2 91.224
+sce_place_pin {co_data[45]} M6 421.131 91.264 421.2 91.296
+sce_place_pin {co_data[46]} M6 421.131 91.392 421.2 91.424
+sce_place_pin {co_data[47]} M6 421.131 92.672 421.2 92.704
+sce_place_pin {co_data[48]} M4 421.116 91.488 421.2 91.512
+sce_place_pin {co_data[49]} M4 421.116 91.776 421.2 91.8
+sce_place_pin {co_data[4]} M6 421.131 91.52 421.2 91.552
+sce_place_pin {co_data[50]} M4 421.116 91.584 421.2 91.608
+sce_place_pin {co_data[51]} M6 421.131 91.776 421.2 91.808
+sce_place_pin {co_data[52]} M4 421.116 91.872 421.2 91.896
+sce_place_pin {co_data[53]} M6 421.131 91.904 421.2 91.936
+sce_place_pin {co_data[54]} M4 421.116 91.968 421.2 91.992
+sce_place_pin {co_data[55]} M6 421.131 92.032 421.2 92.064
+sce_place_pin {co_data[56]} M4 421.116 92.064 421.2 92.088
+sce_place_pin {co_data[57]} M4 421.116 92.16 421.2 92.184
+sce_place_pin {co_data[58]} M6 421.131 92.16 421.2 92.192
+sce_place_pin {co_data[59]} M4 421.116 92.256 421.2 92.28
+sce_place_pin {co_data[5]} M6 421.131 92.288 421.2 92.32
+sce_place_pin {co_data[60]} M4 421.116 92.352 421.2 92.376
+sce_place_pin {co_data[61]} M6 421.131 92.416 421.2 92.448
+sce_place_pin {co_data[62]} M4 421.116 92.448 421.2 92.472
+sce_place_pin {co_data[63]} M4 421.116 92.736 421.2 92.76
+sce_place_pin {co_data[64]} M6 421.131 92.8 421.2 92.832
+sce_place_pin {co_data[65]} M4 421.116 92.832 421.2 92.856
+sce_place_pin {co_data[66]} M4 421.116 92.928 421.2 92.952
+sce_place_pin {co_data[67]} M6 421.131 92.928 421.2 92.96
+sce_place_pin {co_data[68]} M4 421.116 93.024 421.2 93.048
+sce_place_pin {co_data[69]} M6 421.131 93.056 421.2 93.088
+sce_place_pin {co_data[6]} M4 421.116 93.12 421.2 93.144
+sce_place_pin {co_data[70]} M6 421.131 93.184 421.2 93.216
+sce_place_pin {co_data[71]} M4 421.116 93.216 421.2 93.24
+sce_place_pin {co_data[72]} M6 421.131 93.312 421.2 93.344
+sce_place_pin {co_data[73]} M4 421.116 93.408 421.2 93.432
+sce_place_pin {co_data[74]} M6 421.131 93.44 421.2 93.472
+sce_place_pin {co_data[75]} M4 421.116 93.504 421.2 93.528
+sce_place_pin {co_data[76]} M6 421.131 93.568 421.2 93.6
+sce_place_pin {co_data[77]} M4 421.116 93.6 421.2 93.624
+sce_place_pin {co_data[78]} M4 421.116 93.696 421.2 93.72
+sce_place_pin {co_data[79]} M6 421.131 93.696 421.2 93.728
+sce_place_pin {co_data[7]} M4 421.116 93.792 421.2 93.816
+sce_place_pin {co_data[80]} M6 421.131 93.824 421.2 93.856
+sce_place_pin {co_data[81]} M4 421.116 93.888 421.2 93.912
+sce_place_pin {co_data[82]} M6 421.131 93.952 421.2 93.984
+sce_place_pin {co_data[83]} M4 421.116 93.984 421.2 94.008
+sce_place_pin {co_data[84]} M4 421.116 94.08 421.2 94.104
+sce_place_pin {co_data[85]} M6 421.131 94.08 421.2 94.112
+sce_place_pin {co_data[86]} M4 421.116 94.176 421.2 94.2
+sce_place_pin {co_data[87]} M6 421.131 94.208 421.2 94.24
+sce_place_pin {co_data[88]} M4 421.116 94.272 421.2 94.296
+sce_place_pin {co_data[89]} M6 421.131 94.336 421.2 94.368
+sce_place_pin {co_data[8]} M4 421.116 94.368 421.2 94.392
+sce_place_pin {co_data[90]} M4 421.116 94.464 421.2 94.488
+sce_place_pin {co_data[91]} M6 421.131 94.464 421.2 94.496
+sce_place_pin {co_data[92]} M4 421.116 94.56 421.2 94.584
+sce_place_pin {co_data[93]} M6 421.131 94.592 421.2 94.624
+sce_place_pin {co_data[94]} M4 421.116 94.656 421.2 94.68
+sce_place_pin {co_data[95]} M6 421.131 94.72 421.2 94.752
+sce_place_pin {co_data[96]} M4 421.116 94.752 421.2 94.776
+sce_place_pin {co_data[97]} M4 421.116 94.848 421.2 94.872
+sce_place_pin {co_data[98]} M6 421.131 94.848 421.2 94.88
+sce_place_pin {co_data[99]} M4 421.116 94.944 421.2 94.968
+sce_place_pin {co_data[9]} M6 421.131 94.976 421.2 95.008
+sce_place_pin {co_valid} M4 421.116 95.04 421.2 95.064
+sce_place_pin {frame_start} M6 0 143.36 0.069 143.392
+sce_place_pin {ring_in_data[0]} M7 241.664 0 241.696 0.069
+sce_place_pin {ring_in_data[1]} M5 241.728 0 241.752 0.084
+sce_place_pin {ring_in_data[2]} M7 241.792 0 241.824 0.069
+sce_place_pin {ring_in_data[3]} M5 241.824 0 241.848 0.084
+sce_place_pin {ring_in_data[4]} M5 241.92 0 241.944 0.084
+sce_place_pin {ring_in_data[5]} M7 241.92 0 241.952 0.069
+sce_place_pin {ring_in_data[6]} M5 242.016 0 242.04 0.084
+sce_place_pin {ring_in_data[7]} M7 242.048 0 242.08 0.069
+sce_place_pin {ring_in_valid} M5 242.112 0 242.136 0.084
+sce_place_pin {ring_out_data[0]} M7 242.176 0 242.208 0.069
+sce_place_pin {ring_out_data[1]} M5 242.208 0 242.232 0.084
+sce_place_pin {ring_out_data[2]} M5 242.304 0 242.328 0.084
+sce_place_pin {ring_out_data[3]} M7 242.304 0 242.336 0.069
+sce_place_pin {ring_out_data[4]} M5 242.4 0 242.424 0.084
+sce_place_pin {ring_out_data[5]} M7 242.432 0 242.464 0.069
+sce_place_pin {ring_out_data[6]} M5 242.496 0 242.52 0.084
+sce_place_pin {ring_out_data[7]} M7 242.56 0 242.592 0.069
+sce_place_pin {ring_out_valid} M5 242.592 0 242.616 0.084
+sce_place_pin {rst_core_n} M6 0 143.232 0.069 143.264
+sce_place_pin {rst_ring_n} M5 242.688 0 242.712 0.084
+sce_place_pin {scan_core_in[0]} M5 258.528 0 258.552 0.084
+sce_place_pin {scan_core_in[1]} M7 258.56 0 258.592 0.069
+sce_place_pin {scan_core_in[2]} M5 258.624 0 258.648 0.084
+sce_place_pin {scan_core_in[3]} M7 258.688 0 258.72 0.069
+sce_place_pin {scan_core_in[4]} M5 258.72 0 258.744 0.084
+sce_place_pin {scan_core_in[5]} M5 258.816 0 258.84 0.084
+sce_place_pin {scan_core_in[6]} M7 258.816 0 258.848 0.069
+sce_place_pin {scan_core_in[7]} M7 258.944 0 258.976 0.069
+sce_place_pin {scan_core_out[0]} M7 242.688 0 242.72 0.069
+sce_place_pin {scan_core_out[1]} M5 242.784 0 242.808 0.084
+sce_place_pin {scan_core_out[2]} M7 242.816 0 242.848 0.069
+sce_place_pin {scan_core_out[3]} M5 242.88 0 242.904 0.084
+sce_place_pin {scan_core_out[4]} M7 242.944 0 242.976 0.069
+sce_place_pin {scan_core_out[5]} M5 242.976 0 243 0.084
+sce_place_pin {scan_core_out[6]} M5 243.072 0 243.096 0.084
+sce_place_pin {scan_core_out[7]} M7 243.072 0 243.104 0.069
+sce_place_pin {scan_en} M7 243.328 0 243.36 0.069
+sce_place_pin {scan_ring_in} M5 259.008 0 259.032 0.084
+sce_place_pin {scan_ring_out} M7 243.2 0 243.232 0.069
+sce_place_pin {si_angle[0]} M4 0 143.232 0.084 143.256
+sce_place_pin {si_angle[1]} M4 0 143.136 0.084 143.16
+sce_place_pin {si_angle[2]} M6 0 143.104 0.069 143.136
+sce_place_pin {si_angle[3]} M4 0 143.04 0.084 143.064
+sce_place_pin {si_data[0]} M6 0 142.976 0.069 143.008
+sce_place_pin {si_data[100]} M6 0 190.208 0.069 190.24
+sce_place_pin {si_data[101]} M4 0 190.272 0.084 190.296
+sce_place_pin {si_data[102]} M6 0 190.336 0.069 190.368
+sce_place_pin {si_data[103]} M4 0 190.368 0.084 190.392
+sce_place_pin {si_data[104]} M4 0 190.464 0.084 190.488
+sce_place_pin {si_data[105]} M6 0 190.464 0.069 190.496
+sce_place_pin {si_data[106]} M4 0 190.56 0.084 190.584
+sce_place_pin {si_data[107]} M6 0 190.592 0.069 190.624
+sce_place_pin {si_data[108]} M4 0 190.656 0.084 190.68
+sce_place_pin {si_data[109]} M4 0 190.848 0.084 190.872
+sce_place_pin {si_data[10]} M6 0 139.776 0.069 139.808
+sce_place_pin {si_data[110]} M6 0 190.72 0.069 190.752
+sce_place_pin {si_data[111]} M4 0 190.752 0.084 190.776
+sce_place_pin {si_data[112]} M6 0 190.848 0.069 190.88
+sce_place_pin {si_data[113]} M4 0 190.944 0.084 190.968
+sce_place_pin {si_data[114]} M4 0 142.944 0.084 142.968
+sce_place_pin {si_data[115]} M6 0 142.848 0.069 142.88
+sce_place_pin {si_data[116]} M4 0 142.848 0.084 142.872
+sce_place_pin {si_data[117]} M4 0 142.752 0.084 142.776
+sce_place_pin {si_data[118]} M6 0 142.72 0.069 142.752
+sce_place_pin {si_data[119]} M4 0 142.656 0.084 142.68
+sce_place_pin {si_data[11]} M4 0 139.68 0.084 139.704
+sce_place_pin {si_data[120]} M6 0 142.592 0.069 142.624
+sce_place_pin {si_data[121]} M4 0 142.56 0.084 142.584
+sce_place_pin {si_data[122]} M6 0 142.464 0.069 142.496
+sce_place_pin {si_data[123]} M4 0 142.464 0.084 142.488
+sce_place_pin {si_data[124]} M4 0 142.368 0.084 142.392
+sce_place_pin {si_data[125]} M6 0 142.336 0.069 142.368
+sce_place_pin {si_data[126]} M4 0 142.272 0.084 142.296
+sce_place_pin {si_data[127]} M6 0 142.208 0.069 142.24
+sce_place_pin {si_data[12]} M6 0 140.288 0.069 140.32
+sce_place_pin {si_data[13]} M4 0 140.352 0.084 140.376
+sce_place_pin {si_data[14]} M4 0 139.584 0.084 139.608
+sce_place_pin {si_data[15]} M6 0 139.648 0.069 139.68
+sce_place_pin {si_data[16]} M4 0 137.088 0.084 137.112
+sce_place_pin {si_data[17]} M6 0 137.088 0.069 137.12
+sce_place_pin {si_data[18]} M4 0 137.184 0.084 137.208
+sce_place_pin {si_data[19]} M6 0 139.264 0.069 139.296
+sce_place_pin {si_data[1]} M4 0 142.176 0.084 142.2
+sce_place_pin {si_data[20]} M4 0 139.488 0.084 139.512
+sce_place_pin {si_data[21]} M6 0 139.52 0.069 139.552
+sce_place_pin {si_data[22]} M6 0 137.216 0.069 137.248
+sce_place_pin {si_data[23]} M6 0 139.392 0.069 139.424
+sce_place_pin {si_data[24]} M4 0 137.28 0.084 137.304
+sce_place_pin {si_data[25]} M4 0 139.392 0.084 139.416
+sce_place_pin {si_data[26]} M4 0 139.296 0.084 139.32
+sce_place_pin {si_data[27]} M6 0 140.16 0.069 140.192
+sce_place_pin {si_data[28]} M4 0 140.64 0.084 140.664
+sce_place_pin {si_data[29]} M4 0 140.448 0.084 140.472
+sce_place_pin {si_data[2]} M6 0 142.08 0.069 142.112
+sce_place_pin {si_data[30]} M6 0 140.544 0.069 140.576
+sce_place_pin {si_data[31]} M4 0 139.2 0.084 139.224
+sce_place_pin {si_data[32]} M4 0 140.928 0.084 140.952
+sce_place_pin {si_data[33]} M4 0 140.544 0.084 140.568
+sce_place_pin {si_data[34]} M4 0 140.832 0.084 140.856
+sce_place_pin {si_data[35]} M6 0 140.416 0.069 140.448
+sce_place_pin {si_data[36]} M4 0 142.08 0.084 142.104
+sce_place_pin {si_data[37]} M4 0 141.984 0.084 142.008
+sce_place_pin {si_data[38]} M4 0 140.256 0.084 140.28
+sce_place_pin {si_data[39]} M6 0 141.952 0.069 141.984
+sce_place_pin {si_data[3]} M4 0 141.888 0.084 141.912
+sce_place_pin {si_data[40]} M6 0 141.824 0.069 141.856
+sce_place_pin {si_data[41]} M4 0 141.792 0.084 141.816
+sce_place_pin {si_data[42]} M6 0 141.696 0.069 141.728
+sce_place_pin {si_data[43]} M4 0 141.696 0.084 141.72
+sce_place_pin {si_data[44]} M4 0 141.6 0.084 141.624
+sce_place_pin {si_data[45]} M6 0 141.568 0.069 141.6
+sce_place_pin {si_data[46]} M4 0 141.504 0.084 141.528
+sce_place_pin {si_data[47]} M4 0 141.408 0.084 141.432
+sce_place_pin {si_data[48]} M4 0 141.312 0.084 141.336
+sce_place_pin {si_data[49]} M4 0 141.216 0.084 141.24
+sce_place_pin {si_data[4]} M4 0 140.16 0.084 140.184
+sce_place_pin {si_data[50]} M4 0 141.12 0.084 141.144
+sce_place_pin {si_data[51]} M4 0 141.024 0.084 141.048
+sce_place_pin {si_data[52]} M4 0 140.064 0.084 140.088
+sce_place_pin {si_data[53]} M6 0 140.032 0.069 140.064
+sce_place_pin {si_data[54]} M4 0 139.968 0.084 139.992
+sce_place_pin {si_data[55]} M6 0 139.904 0.069 139.936
+sce_place_pin {si_data[56]} M4 0 139.872 0.084 139.896
+sce_place_pin {si_data[57]} M4 0 139.776 0.084 139.8
+sce_place_pin {si_data[58]} M6 0 139.136 0.069 139.168
+sce_place_pin {si_data[59]} M4 0 139.104 0.084 139.128
+sce_place_pin {si_data[5]} M6 0 139.008 0.069 139.04
+sce_place_pin {si_data[60]} M4 0 139.008 0.084 139.032
+sce_place_pin {si_data[61]} M4 0 138.912 0.084 138.936
+sce_place_pin {si_data[62]} M6 0 138.88 0.069 138.912
+sce_place_pin {si_data[63]} M4 0 138.816 0.084 138.84
+sce_place_pin {si_data[64]} M6 0 138.752 0.069 138.784
+sce_place_pin {si_data[65]} M4 0 138.72 0.084 138.744
+sce_place_pin {si_data[66]} M6 0 138.624 0.069 138.656
+sce_place_pin {si_data[67]} M4 0 138.624 0.084 138.648
+sce_place_pin {si_data[68]} M6 0 190.976 0.069 191.008
+sce_place_pin {si_data[69]} M4 0 191.04 0.084 191.064
+sce_place_pin {si_data[6]} M4 0 138.528 0.084 138.552
+sce_place_pin {si_data[70]} M4 0 192.384 0.084 192.408
+sce_place_pin {si_data[71]} M6 0 138.496 0.069 138.528
+sce_place_pin {si_data[72]} M4 0 138.432 0.084 138.456
+sce_place_pin {si_data[73]} M6 0 191.104 0.069 191.136
+sce_place_pin {si_data[74]} M6 0 138.368 0.069 138.4
+sce_place_pin {si_data[75]} M4 0 191.616 0.084 191.64
+sce_place_pin {si_data[76]} M6 0 192.512 0.069 192.544
+sce_place_pin {si_data[77]} M4 0 192.48 0.084 192.504
+sce_place_pin {si_data[78]} M6 0 192.384 0.069 192.416
+sce_place_pin {si_data[79]} M4 0 192.288 0.084 192.312
+sce_place_pin {si_data[7]} M4 0 138.336 0.084 138.36
+sce_place_pin {si_data[80]} M6 0 192.256 0.069 192.288
+sce_place_pin {si_data[81]} M4 0 192.192 0.084 192.216
+sce_place_pin {si_data[82]} M6 0 192.128 0.069 192.16
+sce_place_pin {si_data[83]} M4 0 192.096 0.084 192.12
+sce_place_pin {si_data[84]} M4 0 191.136 0.084 191.16
+sce_place_pin {si_data[85]} M4 0 191.232 0.084 191.256
+sce_place_pin {si_data[86]} M6 0 191.232 0.069 191.264
+sce_place_pin {si_data[87]} M4 0 191.328 0.084 191.352
+sce_place_pin {si_data[88]} M6 0 191.36 0.069 191.392
+sce_place_pin {si_data[89]} M4 0 191.424 0.084 191.448
+sce_place_pin {si_data[8]} M6 0 138.24 0.069 138.272
+sce_place_pin {si_data[90]} M6 0 191.488 0.069 191.52
+sce_place_pin {si_data[91]} M4 0 191.52 0.084 191.544
+sce_place_pin {si_data[92]} M6 0 191.616 0.069 191.648
+sce_place_pin {si_data[93]} M4 0 191.712 0.084 191.736
+sce_place_pin {si_data[94]} M6 0 191.744 0.069 191.776
+sce_place_pin {si_data[95]} M4 0 191.808 0.084 191.832
+sce_place_pin {si_data[96]} M6 0 191.872 0.069 191.904
+sce_place_pin {si_data[97]} M4 0 191.904 0.084 191.928
+sce_place_pin {si_data[98]} M4 0 192 0.084 192.024
+sce_place_pin {si_data[99]} M6 0 192 0.069 192.032
+sce_place_pin {si_data[9]} M4 0 138.24 0.084 138.264
+sce_place_pin {si_last} M4 0 138.144 0.084 138.168
+sce_place_pin {si_ready} M6 0 138.112 0.069 138.144
+sce_place_pin {si_row[0]} M4 0 138.048 0.084 138.072
+sce_place_pin {si_row[1]} M6 0 137.984 0.069 138.016
+sce_place_pin {si_row[2]} M4 0 137.952 0.084 137.976
+sce_place_pin {si_row[3]} M6 0 137.856 0.069 137.888
+sce_place_pin {si_row[4]} M4 0 137.856 0.084 137.88
+sce_place_pin {si_row[5]} M4 0 137.76 0.084 137.784
+sce_place_pin {si_row[6]} M6 0 137.728 0.069 137.76
+sce_place_pin {si_row[7]} M4 0 137.664 0.084 137.688
+sce_place_pin {si_valid} M6 0 137.6 0.069 137.632
