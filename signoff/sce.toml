@@ -80,7 +80,7 @@ needs = ["build/sce/final/sce.v"]
 
 [[fault]]
 name = "pin_on_notch_edge"
-build = '''sed -i '/^ *- co_data\[0\] + NET/,/PLACED/s/PLACED ( [0-9-]* [0-9-]* ) [A-Z]* ;/PLACED ( 300000 140523 ) N ;/' build/sce/final/sce.def'''
+build = '''sed -i -E '/^ *- co_data\[0\] \+ NET/,/(PLACED|FIXED)/s/(PLACED|FIXED) \( [0-9-]* [0-9-]* \) [A-Z]* ;/\1 ( 300000 140523 ) N ;/' build/sce/final/sce.def'''
 command = '''mkdir -p build/sce/measure && python3 scripts/check_floorplan.py build/sce/final/sce.def > build/sce/measure/floorplan_pins.log || true; grep -E "^(PASS|FAIL) (pin sides and layers|no pin in the notch)" build/sce/measure/floorplan_pins.log; ! grep -E "^FAIL (pin sides and layers|no pin in the notch).*co_data" build/sce/measure/floorplan_pins.log'''
 says = "co_data[0]"
 needs = ["build/sce/final/sce.def"]
