@@ -1,8 +1,8 @@
 # Written by scripts/write_pin_places.py from the abstract view of release 1.2 (commit 8776276); do not edit.
 # Each signal pin gets the shape that the abstract gives it, fixed, so
 # that the pin placer leaves it there.
-set pin_block [ord::get_db_block]
-set pin_dbu [$pin_block getDbUnitsPerMicron]
+set ::pin_block [ord::get_db_block]
+set ::pin_dbu [$::pin_block getDbUnitsPerMicron]
 proc sce_place_pin {name layer x1 y1 x2 y2} {
   global pin_block pin_dbu
   set bterm [$pin_block findBTerm $name]
