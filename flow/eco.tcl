@@ -149,6 +149,59 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
     [get_full_name $driver] $master $chosen $slew $chosen_slew]
 }
 
+# Set the memory clock lead on the extraction
+# The lead is set on global routes, but with the gated memories and bank
+# registers the routed register tree came out faster against the memory
+# tree than there: run 44's lead read 64.3 ps at SS after routing, and run
+# 47's 90.5 ps, which left the bank write data pins 17.5 ps short at 625 ps.
+# Delay buffers go in before the memory gate, or come out, until the lead on
+# the extraction lies within 8 ps of its aim.
+proc eco_memory_lead {} {
+  set total 0.0
+  set count 0
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    set arrival [get_property [get_pins -of_objects $macro -filter "name == clk"] arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {[mean_clock_arrival clk_core slow] - $total / $count}]
+}
+
+set memory_root [$block findNet memory_clock_root]
+set memory_gate [lindex [lmap iterm [$memory_root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set memory_clock [$memory_gate findITerm CLK]
+set lead_aim $::env(SCE_MACRO_CLOCK_LEAD)
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+for {set step 0} {$step <= 8} {incr step} {
+  set lead [eco_memory_lead]
+  puts [format "ECO: memory clock lead %.1f ps, step %d" $lead $step]
+  if {abs($lead - $lead_aim) <= 8 || $step == 8} break
+  set source_net [$memory_clock getNet]
+  set driver [lindex [lmap iterm [$source_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$lead > $lead_aim} {
+    set delay [odb::dbInst_create $block $delay_master "clk_core_memory_eco_delay_$step"]
+    set delay_net [odb::dbNet_create $block "clk_core_memory_eco_delayed_$step"]
+    $delay_net setSigType CLOCK
+    $memory_clock disconnect
+    $memory_clock connect $delay_net
+    [$delay findITerm A] connect $source_net
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation {*}[$memory_gate getLocation]
+    $delay setPlacementStatus PLACED
+  } elseif {$driver ne "" && [string match clk_core_*delay* [[$driver getInst] getName]]
+            && [llength [$source_net getITerms]] == 2} {
+    set delay [$driver getInst]
+    set upstream [[$delay findITerm A] getNet]
+    $memory_clock disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $source_net
+    $memory_clock connect $upstream
+  } else {
+    puts "ECO: no delay buffer left before the memory gate"
+    break
+  }
+}
+
 # Plan to pull late port registers toward the mean clock arrival
 # Sign-off holds every port register within 5% of the period of the mean
 # clock arrival at the registers (31.25 ps at 625 ps), midway between early
