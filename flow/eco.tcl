@@ -606,6 +606,8 @@ for {set pass 0} {$pass < 3 && !$capped} {incr pass} {
       set master [get_property $cell ref_name]
       if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} continue
       if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} continue
+      set odb_cell [$block findInst [get_full_name $cell]]
+      if {$odb_cell ne "NULL" && [$odb_cell isDoNotTouch]} continue
       set hold [get_property $pin slack_min]
       if {$hold eq "" || $hold < $hold_guard} continue
       if {$slvt >= $slvt_limit} {
@@ -654,11 +656,56 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {![llength [get_lib_cells -quiet */$target]]} continue
       set setup [get_property $pin slack_max]
       if {$setup eq "" || $setup < $setup_guard} continue
+      set odb_cell [$block findInst [get_full_name $cell]]
+      if {$odb_cell ne "NULL" && [$odb_cell isDoNotTouch]} continue
       replace_cell $cell $target
       incr changed
     }
   }
   puts [format "ECO: hold pass %d, %d cells to a slower Vt" $pass $changed]
+  if {$changed == 0} break
+}
+
+# Slow down the paths into the memories by threshold voltage
+# The flow's extraction reads the wide wires into the memory clock pins up
+# to 30 ps faster at FF than sign-off's, so a memory input that kept 24 ps
+# of hold here read -5.1 ps in sign-off (run 48), and the passes above,
+# which take the worst paths of the whole block, never reach it. The cells
+# on every path into a memory input within 30 ps of hold take the next
+# slower Vt of their own footprint where their output keeps 30 ps of setup
+# slack. Hold buffers there moved the bank write data routes of pair 0
+# and missed 625 ps by 8.1 to 27.7 ps (runs 49 and 50).
+set memory_inputs {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $pin name] ne "clk"} {
+      lappend memory_inputs $pin
+    }
+  }
+}
+set memory_hold_margin 30.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay min -to $memory_inputs -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $memory_hold_margin -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[llength $cell] != 1} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
+      set target ${base}_ASAP7_75t_[dict get $slower $vt]
+      if {![llength [get_lib_cells -quiet */$target]]} continue
+      set odb_cell [$block findInst [get_full_name $cell]]
+      if {$odb_cell ne "NULL" && [$odb_cell isDoNotTouch]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_guard} continue
+      replace_cell $cell $target
+      incr changed
+    }
+  }
+  puts [format "ECO: memory hold pass %d, %d cells to a slower Vt" $pass $changed]
   if {$changed == 0} break
 }
 lassign [eco_report "after the hold passes"] setup_after hold_after
