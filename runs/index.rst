@@ -497,6 +497,60 @@ something.
      - 
      - 0
      - 
+   * - 45
+     - 426f322
+     - clock tree trials on release 1.2's placement, and a flow with the early registers on branches of their own: 1,553 register tree buffers at the tree step, SLVT share 28.51% after routing, not taken
+     - +6.1 (flow)
+     - 0
+     - +1.6 (flow)
+     - 
+     - 0
+     - 
+   * - 46
+     - 79aa891
+     - pins placed at release 1.2's places, reset port buffers kept; sign-off --only slack,power,electrical: 197.4 / 214.0 mW; own checks: 133 pins one unit off, port skew 35.0 ps at FF
+     - +57.5 / +4.5 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0
+     - 
+   * - 47
+     - 92b2241
+     - pin shapes from release 1.2's abstract, all 316 as in release 1.2; ECO round 17.5 ps short at 625 ps, memory lead 90.5 ps on the routed extraction
+     - -17.5 (flow)
+     - -52
+     - +7.6 (flow)
+     - 0
+     - 0
+     - 
+   * - 48
+     - 978669f
+     - ECO round sets the memory lead on the routed extraction (45.5 ps); sign-off --only slack,power,electrical,clocks: hold -5.1 ps at FF on bank 0's address pins
+     - pass (sign-off)
+     - 0
+     - -5.1 (sign-off)
+     - 0
+     - 0
+     - 
+   * - 49
+     - 
+     - three ECO trials with hold buffers before the memory inputs; the judged one missed 625 ps by 8.1 ps on pair 0's bank write data (sign-off), stage band 130.1 ps
+     - -8.1 (sign-off)
+     - -9
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 
+   * - 50
+     - 1071631
+     - ECO round with a Vt pass on the paths into the memories (12 cells); sign-off --only slack of both grades passes; own checks pass but the port-register skew (31.5 ps at SS)
+     - +66.7 / +13.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 
 
 Records:
 
@@ -525,6 +579,8 @@ Records:
 - ``run_039_release_1_2.rst``: release 1.2, make signoff of both grades from a clean checkout, the release runs, and the time of the constraint checks in CI
 - ``run_043_power_breakdown.rst``: power breakdown of release 1.2 at both grades (memories, register groups, clock branches, units), access and gate shares, and the saving predicted for each lever of the power recovery
 - ``run_044_memory_and_register_gates.rst``: the memory gates and the pair-gated bank registers, power by part before and after at both grades
+- ``run_045_clock_tree.rst``: clock tree trials (leaf gates, cluster and slew settings, early registers on branches of their own), none taken
+- ``run_046_closure_1_3.rst``: closure of release 1.3 at 625 ps: pins kept, reset buffers, the memory lead and memory-input hold set in the ECO round
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
