@@ -85,7 +85,8 @@ in a session of its own with only its corner's libraries loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
 and hides hold misses at the top.
 
-Hold inside the block is +5.1 ps at FF (run 39). Flat timing of a top
+Hold inside the block is +1.8 ps at FF (run 51), on the paths into bank
+0's address pins. Flat timing of a top
 with the block's netlist and SPEF can read internal hold a few
 picoseconds worse than the block alone, so time the block's internal hold
 again in context before you tape out.
@@ -99,9 +100,9 @@ present, and that M1 to M7 are obstructed over at least 95% of the L with
 each signal pin clear by the minimum spacing. It then times each Liberty
 model under a wrapper, and compares the setup and hold slack through 34
 port figures (``si_*``, ``frame_start``, ``co_*`` and ``ring_*``) with the
-routed block at the same corner and with the same constraints. The tolerance is 2 ps. The own checks of run 39 ran it on that
+routed block at the same corner and with the same constraints. The tolerance is 2 ps. The own checks of run 50 ran it on that
 build's views, which equal the committed ones, and every port figure
-agreed within 0.9 ps at SS, TT and FF. Each grade's SDC views are read back into the timer on the routed
+agreed within the tolerance at SS, TT and FF. Each grade's SDC views are read back into the timer on the routed
 block, and give the same worst slacks and core period as the constraints
 they were written from.
 
@@ -408,32 +409,46 @@ Over the memories the grid has straps of its own: M5 at 4.32 um, M6 at
      - straps, M9 the block's supply pins
 
 Sign-off holds the block's own static drop, from its M9 straps to the
-cells, to 3% of the supply on each rail at the power of the workload.
+cells, to 3% of the supply on each rail at the power of the workload
+(four full frames back to back, at TT). Sign-off counts every instance of
+a macro at one figure, so its power holds all sixteen banks at the active
+figure: 8 mW a bank and 4 mW each other macro at 1.475 GHz, and 8.7 and
+4.4 mW at 1.6 GHz. That is a bound. The table gives beside it the part
+that the design controls (cells and the memories' Liberty pin power) and
+the block's power for the requirements' case of two active banks and
+fourteen idle ones at 0.2 mW each, from the same run's figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 16 16 16 15 15
 
    * - Grade
-     - Power (workload)
+     - Power, sign-off (bound)
+     - Design's part
+     - Two banks active
      - Drop on VDD
      - Drop on VSS
    * - 1.475 GHz (678 ps)
-     - 216.5 mW
-     - 2.30%
-     - 1.99%
+     - 195.3 mW
+     - 55.3 mW
+     - 86.1 mW
+     - 1.77%
+     - 2.01%
    * - 1.6 GHz (625 ps)
-     - 234.6 mW
-     - 2.47%
-     - 2.15%
+     - 211.7 mW
+     - 59.3 mW
+     - 92.7 mW
+     - 1.90%
+     - 2.17%
 
-The figures are sign-off's, from the clean build of run 39 (commit
-8776276). The worst drop lies in the rows
-above the lower banks near x = 215 um. The memories are counted at 8 mW a
-bank and 4 mW each other macro at 1.475 GHz, and at 8.7 and 4.4 mW at
-1.6 GHz. The drop in the top's grid
-down to those straps adds to it, so the chip's budget for static drop
-must cover both.
+The figures are sign-off's, from the clean build of run 51 (commit
+1071631). The two-bank figure replaces fourteen banks' active figure by
+0.2 mW: 195.3 − 14 × (8.0 − 0.2) mW at 1.475 GHz, and 211.7 −
+14 × (8.7 − 0.2) mW at 1.6 GHz, where the idle figure is taken as the
+requirements' 0.2 mW at both grades. Release 1.2 gave 216.5 and 234.6 mW
+(run 39). The worst drop lies near the clock buffers between the banks'
+rows. The drop in the top's grid down to the block's straps adds to it,
+so the chip's budget for static drop must cover both.
 
 Open items
 ----------
@@ -448,4 +463,4 @@ with its figure and cause.
    * - Item
      - State
    * - Port register skew
-     - 31.6 ps at SS, 33.2 ps at TT and 41.4 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades (runs 35 and 39). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
+     - 31.5 ps at SS against 30 ps between the earliest and latest ``clk_core`` port registers (22.8 ps at TT and 24.1 ps at FF meet it), in both grades (run 50). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate

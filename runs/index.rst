@@ -551,6 +551,15 @@ something.
      - 0
      - 0
      - 
+   * - 51
+     - 1071631
+     - release 1.3: make signoff --record of both grades from a fresh clone, DEF and netlist as run 50's: SIGNOFF PASS sce (30 passed), SIGNOFF PASS sce_1600 (29 passed); 195.3 and 211.7 mW
+     - +66.7 / +13.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 10,576 (sign-off)
 
 Records:
 
@@ -581,6 +590,7 @@ Records:
 - ``run_044_memory_and_register_gates.rst``: the memory gates and the pair-gated bank registers, power by part before and after at both grades
 - ``run_045_clock_tree.rst``: clock tree trials (leaf gates, cluster and slew settings, early registers on branches of their own), none taken
 - ``run_046_closure_1_3.rst``: closure of release 1.3 at 625 ps: pins kept, reset buffers, the memory lead and memory-input hold set in the ECO round
+- ``run_051_release_1_3.rst``: release 1.3, make signoff of both grades from a clean checkout, the release runs, power by part before and after, and the tree before and after
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
