@@ -3,8 +3,8 @@ Cusimanse-SCE integration notes
 
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
-below are taken from the routed design of run 35 (commit 829e589), which
-the clean builds of runs 36 and 39 rebuilt byte for byte. The block is delivered in two speed
+below are taken from the routed design of run 50 (commit 1071631), which
+the clean build of run 51 rebuilt byte for byte. The block is delivered in two speed
 grades from one layout: 1.475 GHz (``clk_core`` at 678 ps at SS) and
 1.6 GHz (625 ps at SS). Every view serves both grades except the SDC
 views, which are given for each grade. The ports and the register ring are
@@ -217,11 +217,11 @@ scale with the period. Both run at 10 ns in scan shift, where the tester must dr
 from one timing generator and raise ``clk_ring`` 5 ns after ``clk_core``.
 Port budgets count from the mean clock arrival at the block's registers, so
 balance the top's clock to the insertion delays below, which the Liberty
-models also carry. The figures are measured on the routed design of run 35
+models also carry. The figures are measured on the routed design of run 50
 with its parasitics, late arrivals, and are the same in both modes and both
 grades. The memories' clocks lead the mean of all register clock pins by
-84.0 ps at SS, 58.9 ps at TT and 44.5 ps at FF. The skew column includes the write-gather and read
-select registers, which are clocked about 160 and 60 ps early at SS on
+76.5 ps at SS, 53.8 ps at TT and 40.9 ps at FF. The skew column includes the write-gather and read
+select registers, which are clocked about 145 and 60 ps early at SS on
 purpose (specification, section Timing budgets); none of them is a port
 register.
 
@@ -237,39 +237,39 @@ register.
      - Mean at the memories
    * - ``clk_core``
      - SS
-     - 484.2 ps
-     - 526.0 ps
-     - 197.0 ps
-     - 400.1 ps
+     - 467.2 ps
+     - 496.2 ps
+     - 179.9 ps
+     - 390.7 ps
    * - ``clk_core``
      - TT
-     - 360.5 ps
-     - 398.2 ps
-     - 162.8 ps
-     - 301.6 ps
+     - 344.0 ps
+     - 363.5 ps
+     - 137.1 ps
+     - 290.2 ps
    * - ``clk_core``
      - FF
-     - 293.7 ps
-     - 329.8 ps
-     - 146.6 ps
-     - 249.2 ps
+     - 277.1 ps
+     - 292.4 ps
+     - 114.8 ps
+     - 236.3 ps
    * - ``clk_ring``
      - SS
-     - 315.1 ps
-     - 318.8 ps
-     - 10.3 ps
+     - 301.0 ps
+     - 304.8 ps
+     - 9.0 ps
      - 
    * - ``clk_ring``
      - TT
-     - 231.9 ps
-     - 237.1 ps
-     - 9.5 ps
+     - 222.8 ps
+     - 227.1 ps
+     - 13.3 ps
      - 
    * - ``clk_ring``
      - FF
-     - 186.7 ps
-     - 193.9 ps
-     - 13.8 ps
+     - 180.8 ps
+     - 187.2 ps
+     - 19.3 ps
      - 
 
 Resets
