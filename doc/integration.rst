@@ -441,6 +441,58 @@ fourteen idle ones at 0.2 mW each, from the same run's figures.
      - 1.90%
      - 2.17%
 
+By part, from the per-instance table of each run's power check:
+
+.. list-table:: Power by part, mW, release 1.2 (run 43) and release 1.3 (run 51)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part
+     - 1.475 GHz, 1.2
+     - 1.475 GHz, 1.3
+     - 1.6 GHz, 1.2
+     - 1.6 GHz, 1.3
+   * - Memory figures of the limits
+     - 140.00
+     - 140.00
+     - 152.40
+     - 152.40
+   * - Memories, Liberty pins
+     - 17.42
+     - 10.90
+     - 18.58
+     - 11.55
+   * - Flip-flops
+     - 19.77
+     - 15.91
+     - 21.29
+     - 17.13
+   * - Clock-tree buffers
+     - 12.61
+     - 11.32
+     - 13.57
+     - 12.18
+   * - Clock gates
+     - 0.71
+     - 0.71
+     - 0.76
+     - 0.77
+   * - Combinational cells
+     - 26.01
+     - 16.43
+     - 28.00
+     - 17.69
+   * - The design's part (power less the memory figures)
+     - 76.52
+     - 55.27
+     - 82.20
+     - 59.31
+   * - ``power_mw`` (goal 205.0 and 222.3 mW)
+     - 216.52
+     - 195.27
+     - 234.60
+     - 211.71
+
 The figures are sign-off's, from the clean build of run 51 (commit
 1071631). The two-bank figure replaces fourteen banks' active figure by
 0.2 mW: 195.3 − 14 × (8.0 − 0.2) mW at 1.475 GHz, and 211.7 −
