@@ -560,6 +560,15 @@ something.
      - 0
      - 0
      - 10,576 (sign-off)
+   * - 52
+     - 1071631
+     - sign-off --release of the 1.475 GHz configuration on run 51's build: SIGNOFF PASS (31 passed)
+     - +66.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 10,576 (sign-off)
 
 Records:
 

@@ -17,7 +17,11 @@ Run 51::
     SIGNOFF PASS sce: 30 passed; not applicable: frozen, antenna, levels, record
     SIGNOFF PASS sce_1600: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Runs 52 and 53 had not ended when this record was first written.
+Run 52::
+
+    SIGNOFF PASS sce: 31 passed; not applicable: frozen, antenna, levels
+
+Run 53 had not ended when this record was first written.
 
 The own checks of run 51 passed every item but the port-register skew
 at SS (31.5 ps against 30 ps; 22.8 ps at TT and 24.1 ps at FF), so
