@@ -569,6 +569,15 @@ something.
      - 0
      - 0
      - 10,576 (sign-off)
+   * - 53
+     - 1071631
+     - sign-off --release of the 1.6 GHz configuration on run 51's build: PASS sce_1600: 30 passed; not applicable: frozen, antenna, levels, faults
+     - +13.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 10,576 (sign-off)
 
 Records:
 

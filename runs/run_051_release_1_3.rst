@@ -21,7 +21,12 @@ Run 52::
 
     SIGNOFF PASS sce: 31 passed; not applicable: frozen, antenna, levels
 
-Run 53 had not ended when this record was first written.
+Run 53::
+
+    SIGNOFF PASS sce_1600: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both configurations pass the release bars on one build, so commit 1071631
+is release 1.3 of both grades.
 
 The own checks of run 51 passed every item but the port-register skew
 at SS (31.5 ps against 30 ps; 22.8 ps at TT and 24.1 ps at FF), so
