@@ -638,13 +638,10 @@ lassign [eco_report "after the Vt passes"] setup_after hold_after
 # cells on every hold path within 8 ps take the next slower Vt of their own
 # footprint, which keeps every wire, where their output keeps 30 ps of
 # setup slack.
-set hold_margin 8.0
-set setup_guard 30.0
-set slower {SL L L R}
-for {set pass 0} {$pass < 3} {incr pass} {
+proc eco_slow_hold_paths {block path_ends setup_guard} {
+  set slower {SL L L R}
   set changed 0
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
-                      -slack_max $hold_margin -sort_by_slack] {
+  foreach path_end $path_ends {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
@@ -662,6 +659,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr changed
     }
   }
+  return $changed
+}
+
+set hold_margin 8.0
+set setup_guard 30.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed [eco_slow_hold_paths $block [find_timing_paths -path_delay min -group_path_count 400 \
+                 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] $setup_guard]
   puts [format "ECO: hold pass %d, %d cells to a slower Vt" $pass $changed]
   if {$changed == 0} break
 }
@@ -685,26 +690,9 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
 }
 set memory_hold_margin 30.0
 for {set pass 0} {$pass < 4} {incr pass} {
-  set changed 0
-  foreach path_end [find_timing_paths -path_delay min -to $memory_inputs -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max $memory_hold_margin -sort_by_slack] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
-      set cell [get_cells -of_objects $pin]
-      if {[llength $cell] != 1} continue
-      set master [get_property $cell ref_name]
-      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
-      set target ${base}_ASAP7_75t_[dict get $slower $vt]
-      if {![llength [get_lib_cells -quiet */$target]]} continue
-      set odb_cell [$block findInst [get_full_name $cell]]
-      if {$odb_cell ne "NULL" && [$odb_cell isDoNotTouch]} continue
-      set setup [get_property $pin slack_max]
-      if {$setup eq "" || $setup < $setup_guard} continue
-      replace_cell $cell $target
-      incr changed
-    }
-  }
+  set changed [eco_slow_hold_paths $block [find_timing_paths -path_delay min -to $memory_inputs \
+                 -group_path_count 2000 -endpoint_path_count 1 -slack_max $memory_hold_margin -sort_by_slack] \
+                 $setup_guard]
   puts [format "ECO: memory hold pass %d, %d cells to a slower Vt" $pass $changed]
   if {$changed == 0} break
 }
