@@ -119,4 +119,5 @@ The tree is built as in release 1.2. A tree with fewer buffers needs a
 clock-wire estimate at the tree step that matches global routing, so that
 the early and memory branches can be timed against it, and a gather lead
 that reaches 170 ps from a branch of its own. The figures of the final
-tree, against release 1.2's, are in the closure record of release 1.3.
+tree, against release 1.2's, are in the release record of release 1.3
+(``runs/run_051_release_1_3.rst``).

@@ -1,10 +1,10 @@
-Runs 46 to 49: closure of release 1.3 at 625 ps
+Runs 46 to 50: closure of release 1.3 at 625 ps
 ===============================================
 
 Run 44's layout met both power goals and both grades' setup and hold,
 but not every other target. These runs closed the rest on the gated RTL,
 each from the stage that changed. Runs 46 and 47 ran the flow from the pin
-stage, runs 48 and 49 the ECO round alone on run 47's routed design.
+stage, runs 48 to 50 the ECO round alone on run 47's routed design.
 
 Run 44's whole sign-off
 -----------------------
