@@ -170,10 +170,13 @@ Sizing was not recovered at 625 ps. Run 43 bounded what the cells that
 repair made larger than at synthesis could give back at 0.14 mW, and the
 goals were met without it.
 
-Not run
--------
+Test command
+------------
 
-The test command (``bash .ci/run``) was not run on this commit, for lack
-of time in the session. It now also runs the comparison with release 1.2
-at both periods and the clock gate bench with its planted faults, which
-take under a minute together.
+``bash .ci/run`` (CI=true, an empty HOME, PATH alone, an empty build)
+passed from a fresh clone of afb65ac in 2,462 s (41 minutes), with the
+comparison with release 1.2 at both periods and the clock gate bench and
+its planted faults among its steps, and rebuilt run 51's DEF byte for
+byte. afb65ac differs from 1071631 only in the ECO script's two hold
+passes sharing one procedure, which an ECO rerun showed to give the same
+DEF and netlist; the commits after it change records and documents only.
