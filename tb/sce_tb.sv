@@ -787,6 +787,111 @@ module sce_tb;
     core_reset_holding(frame.frame, next);
   endtask
 
+  // Core reset at minimum length just after a frame start has raised the
+  // request, then a clear request committed 0 to 11 ring cycles after it. A
+  // commit that the ring takes after the next frame has opened belongs to the
+  // exchange of the frame after, whatever the ring did with the request that
+  // the reset cut, so the flags read in that frame must be clear. An earlier
+  // commit may go with either exchange.
+  task automatic core_reset_commit_sweep();
+    command_t   cut;
+    command_t   next;
+    command_t   after;
+    logic [7:0] value;
+    logic [7:0] address [3];
+    realtime    commit_time;
+    realtime    open_time;
+    int         judged;
+    int         ready_phase;
+    note("clear request committed after a core reset that cut an exchange");
+    address = '{8'h53, 8'h01, 8'h7F};
+    judged = 0;
+    for (int offset = 0; offset < 36; offset++) begin
+      ring_write(8'h4C, 8'h02);
+      cut = replay(first_frame, "early", 2);
+      next = replay(first_frame, "early", 2);
+      after = replay(first_frame, "early", 8);
+      expect_rows(next.frame, first_rows, 2);
+      expect_rows(after.frame, first_rows, 8);
+
+      // Send the commit up to its data byte
+      @(negedge clk_ring);
+      foreach (address[k]) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = address[k];
+        @(negedge clk_ring);
+      end
+      ring_in_valid = 1'b0;
+      @(negedge clk_core);
+
+      // Cut the exchange 0 to 2 cycles after the request rises
+      idle_core(offset % 5);
+      pulse_start(cut.frame);
+      tick_core();
+      idle_core(2 + offset % 3);
+      assert_core_reset();
+      idle_core(RESET_CYCLES);
+      release_core_reset();
+      idle_core(EXIT_EDGES);
+
+      // Start the next frame in the first cycle after the reset
+      start_pulsed = 1'b1;
+      pulse_start(next.frame);
+      open_time = 0;
+      beats_taken = 0;
+      fork
+        send_frame(next, -1);
+        begin
+          repeat (offset / 3 % 12)
+            @(negedge clk_ring);
+          @(negedge clk_ring);
+          ring_in_valid = 1'b1;
+          ring_in_data = 8'h00;
+          @(posedge clk_ring);
+          commit_time = $realtime;
+          @(negedge clk_ring);
+          ring_in_valid = 1'b0;
+          working[8'h4C] = 8'h00;
+        end
+        begin
+          // si_ready rises after the reset, falls while the first beats wait, and rises after the opening
+          ready_phase = 0;
+          while (open_time == 0 && beats_taken < 64) begin
+            @(negedge clk_core);
+            if (ready_phase == 0 && si_ready === 1'b1)
+              ready_phase = 1;
+            else if (ready_phase == 1 && si_ready === 1'b0)
+              ready_phase = 2;
+            else if (ready_phase == 2 && si_ready === 1'b1)
+              open_time = $realtime;
+          end
+        end
+      join
+      drain(4000);
+
+      // Read the flags while the frame after runs, once it has taken its set
+      beats_taken = 0;
+      fork
+        send_frame(after, -1);
+        begin
+          wait (beats_taken >= 64);
+          ring_read(8'h70, value);
+        end
+      join
+      drain(4000);
+      if (open_time > 0 && commit_time > open_time) begin
+        judged++;
+        if (value !== 8'h00)
+          fail($sformatf("error flags %02h after a clear request committed once the frame had opened, expected 00",
+                         value));
+      end else if (value !== 8'h00 && value !== 8'h04) begin
+        fail($sformatf("error flags %02h after a clear request committed in the exchange, expected 00 or 04", value));
+      end
+    end
+    if (judged < 6)
+      fail($sformatf("only %0d commits came after the frame had opened", judged));
+  endtask
+
   // Ring reset sweep over one exchange
   task automatic ring_reset_exchange_sweep();
     command_t frame;
@@ -957,6 +1062,7 @@ module sce_tb;
         send_first("early", 2);
         drain(4000);
         core_reset_exchange_sweep();
+        core_reset_commit_sweep();
         note("core reset with the engine clock gated");
         idle_core(300);
         core_reset(RESET_CYCLES);
