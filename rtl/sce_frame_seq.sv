@@ -96,6 +96,29 @@ module sce_frame_seq (
   logic acknowledge_seen_low;
   logic shadow_valid;
 
+  // Wait after a core reset
+  // A request that the reset cuts may already have been sampled by the ring,
+  // which then raises the acknowledge and lowers it again up to three
+  // clk_ring cycles (12 ns) after the request fell. The acknowledge is judged
+  // low only after this wait, so that such an exchange has ended before a new
+  // request rises. Between the request falling and the first acknowledge
+  // sample that counts lie at least 29 cycles (7 of the reset, 24 of the
+  // wait, less the synchronizer's two): 18.1 ns at 625 ps, 19.7 ns at 678 ps.
+  localparam logic [4:0] ResetWait = 5'd24;
+
+  logic [4:0] reset_wait;
+  logic       reset_wait_over;
+
+  assign reset_wait_over = reset_wait == ResetWait;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_wait <= '0;
+    end else if (!reset_wait_over) begin
+      reset_wait <= reset_wait + 5'd1;
+    end
+  end
+
   assign ready       = start_pending && receiver_idle && !rowbuf_busy && !pipeline_busy && engine_running;
   assign copy        = request && acknowledge_sync && !ring_in_reset && ready;
   assign frame_open  = ready && (copy || exchange_skip);
@@ -112,7 +135,7 @@ module sce_frame_seq (
       exchange_skip        <= 1'b0;
       acknowledge_seen_low <= 1'b0;
     end else begin
-      if (!acknowledge_sync) begin
+      if (!acknowledge_sync && reset_wait_over) begin
         acknowledge_seen_low <= 1'b1;
       end
       if (frame_open) begin

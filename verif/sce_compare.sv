@@ -41,7 +41,7 @@ module sce #(
   outputs_t release_outputs;
   outputs_t current_outputs;
 
-  // Release 1.2
+  // Reference: release 1.2 with the carried changes
   logic         release_si_ready;
   logic         release_co_valid;
   logic [127:0] release_co_data;
@@ -148,7 +148,7 @@ module sce #(
       return;
     for (int position = 0; position < 128; position++)
       differing[position] = (release_value[position] !== current_value[position]);
-    $display("COMPARE FAIL %s differs at core cycle %0d, ring cycle %0d (%s, %0.3f ns): release 1.2 %s, current %s, bits %s",
+    $display("COMPARE FAIL %s differs at core cycle %0d, ring cycle %0d (%s, %0.3f ns): reference %s, current %s, bits %s",
              port, core_cycle, ring_cycle, edge_name, $realtime, show(release_value, width),
              show(current_value, width), show(differing, width));
     differed = 1'b1;
@@ -172,7 +172,7 @@ module sce #(
     report("ring_out_data", release_sampled.ring_out_data, current_sampled.ring_out_data, 8, edge_name);
     report("scan_core_out", release_sampled.scan_core_out, current_sampled.scan_core_out, 8, edge_name);
     report("scan_ring_out", release_sampled.scan_ring_out, current_sampled.scan_ring_out, 1, edge_name);
-    $fatal(1, "COMPARE FAIL the current RTL departs from release 1.2 at core cycle %0d, ring cycle %0d",
+    $fatal(1, "COMPARE FAIL the current RTL departs from the reference at core cycle %0d, ring cycle %0d",
            core_cycle, ring_cycle);
   endtask
 
@@ -198,7 +198,7 @@ module sce #(
   // Sum up a clean run
   final begin
     if (!differed)
-      $display("COMPARE PASS every output port equal to release 1.2 at %0d clock edges (%0d core cycles, %0d ring cycles)",
+      $display("COMPARE PASS every output port equal to the reference at %0d clock edges (%0d core cycles, %0d ring cycles)",
                edges_compared, core_cycle, ring_cycle);
   end
 

@@ -38,6 +38,36 @@ PLANTS = {
 }
 
 
+# Changes carried into the reference
+# Each is a change made on purpose after release 1.2 that the ports show. The
+# reference copy takes it too, so that the comparison goes on judging every
+# other change on every edge. The bench checks the carried change itself.
+CARRIED = {
+    "core_reset_wait": {
+        "file": "sce_frame_seq.sv",
+        "what": "the request waits 24 cycles after a core reset, so that an exchange cut by the reset has ended",
+        "edits": [
+            ("  logic acknowledge_seen_low;\n  logic shadow_valid;\n",
+             "  logic acknowledge_seen_low;\n  logic shadow_valid;\n"
+             "  logic [4:0] reset_wait;\n"
+             "  logic       reset_wait_over;\n"
+             "\n"
+             "  assign reset_wait_over = reset_wait == 5'd24;\n"
+             "\n"
+             "  always_ff @(posedge clk) begin\n"
+             "    if (reset) begin\n"
+             "      reset_wait <= '0;\n"
+             "    end else if (!reset_wait_over) begin\n"
+             "      reset_wait <= reset_wait + 5'd1;\n"
+             "    end\n"
+             "  end\n"),
+            ("      if (!acknowledge_sync) begin\n        acknowledge_seen_low <= 1'b1;",
+             "      if (!acknowledge_sync && reset_wait_over) begin\n        acknowledge_seen_low <= 1'b1;"),
+        ],
+    },
+}
+
+
 def git_text(commit, path):
     result = subprocess.run(["git", "-C", ROOT, "show", f"{commit}:{path}"], capture_output=True, text=True)
     if result.returncode != 0:
@@ -63,6 +93,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="put before every module name of the RTL")
     parser.add_argument("--out", required=True, help="folder for the copy")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="plant this fault in the copy")
+    parser.add_argument("--carry", action="append", default=[], choices=sorted(CARRIED),
+                        help="apply this later change to the copy; may be repeated")
     arguments = parser.parse_args()
 
     def read(path):
@@ -100,6 +132,20 @@ def main():
         plant_note = f"// Planted fault {arguments.plant}: {plant['what']}\n"
         print(f"copy_rtl: planted {arguments.plant} in {path}: {plant['what']}")
 
+    notes = {}
+    if plant_note:
+        notes[PLANTS[arguments.plant]["file"]] = plant_note
+    for name in arguments.carry:
+        carried = CARRIED[name]
+        path = f"rtl/{carried['file']}"
+        for old, new in carried["edits"]:
+            if copies.get(path, "").count(old) != 1:
+                print(f"copy_rtl: carried change {name} does not apply once to {path}")
+                return 1
+            copies[path] = copies[path].replace(old, new)
+        notes[carried["file"]] = notes.get(carried["file"], "") + f"// Carried change {name}: {carried['what']}\n"
+        print(f"copy_rtl: carried {name} into {path}: {carried['what']}")
+
     # Clear earlier generated copies, then write each file
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
@@ -112,7 +158,7 @@ def main():
     for path in paths:
         name = os.path.basename(path)
         header = f"{GENERATED}{SCRIPT} from {path} of {source}; do not edit\n"
-        note = plant_note if arguments.plant and name == PLANTS[arguments.plant]["file"] else ""
+        note = notes.get(name, "")
         with open(os.path.join(out, name), "w") as handle:
             handle.write(header + note + copies[path])
         written.append(name)

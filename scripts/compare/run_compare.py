@@ -20,6 +20,8 @@ NAME = "compare_1_2"
 RELEASE_COMMIT = "8776276"
 RELEASE_PREFIX = "release_1_2_"
 RELEASE_DIR = os.path.join(ROOT, "verif", "release_1_2")
+# Later changes that the ports show, carried into the reference (copy_rtl.py)
+CARRY = ["core_reset_wait"]
 CURRENT_PREFIX = "current_"
 TOP = os.path.join(ROOT, "verif", "sce_compare.sv")
 MODELS = ["ICGx1_ASAP7_75t_R.sv", "fakeram7_256x256.sv", "fakeram7_64x256.sv", "fakeram_256x64.sv"]
@@ -135,6 +137,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds before a run is stopped and failed")
     parser.add_argument("--plant", help="fault to plant in the copy of the current RTL")
     parser.add_argument("--only", help="comma-separated runs to take, all by default")
+    parser.add_argument("--carry", default=",".join(CARRY),
+                        help="comma-separated later changes carried into the reference; empty for release 1.2 alone")
     arguments = parser.parse_args()
 
     work = os.path.abspath(arguments.work)
@@ -156,6 +160,16 @@ def main():
                 problems.append("the release 1.2 copy is not what scripts/compare/copy_rtl.py gives; rewrite it with "
                                 f"python3 scripts/compare/copy_rtl.py --commit {RELEASE_COMMIT} "
                                 f"--prefix {RELEASE_PREFIX} --out verif/release_1_2")
+
+    # Write the reference: release 1.2 with the carried changes
+    carry = [name for name in arguments.carry.split(",") if name]
+    reference_dir = RELEASE_DIR
+    if carry and not problems:
+        reference_dir = os.path.join(work, "reference")
+        options = [word for name in carry for word in ("--carry", name)]
+        if not copy_rtl(["--commit", RELEASE_COMMIT, "--prefix", RELEASE_PREFIX, "--out", reference_dir] + options):
+            problems.append("reference not written")
+    say(f"reference: release 1.2 with {'carried ' + ', '.join(carry) if carry else 'no carried change'}")
 
     # Copy the current RTL, with the planted fault if one is asked for
     current_dir = os.path.join(work, "current")
@@ -183,7 +197,7 @@ def main():
 
     # List the files: memory and clock-gate models serve both copies
     files = [os.path.join(ROOT, "tb", "models", model) for model in MODELS]
-    files += [os.path.join(RELEASE_DIR, name) for name in sorted(os.listdir(RELEASE_DIR)) if name.endswith(".sv")]
+    files += [os.path.join(reference_dir, name) for name in sorted(os.listdir(reference_dir)) if name.endswith(".sv")]
     files += [os.path.join(current_dir, name) for name in sorted(os.listdir(current_dir)) if name.endswith(".sv")]
     files += [TOP, os.path.join(ROOT, "tb", "sce_tb_pkg.sv"), os.path.join(ROOT, "tb", "sce_tb.sv")]
     file_list = os.path.join(work, "files.f")
