@@ -6,6 +6,7 @@ COMPARE_JOBS ?= 4
 COMPARE_PERIOD_NS ?= 0.678
 COMPARE_PLANT ?=
 COMPARE_RUNS ?=
+COMPARE_NO_CARRY ?=
 
 # Share the thread budget among the runs side by side, and hold them all on that many cores
 COMPARE_RUN_THREADS = $(shell expr $(COMPARE_THREADS) / $(COMPARE_JOBS))
@@ -20,4 +21,5 @@ compare-1-2:
 	@taskset -c 0-$$(($(COMPARE_THREADS) - 1)) python3 scripts/compare/run_compare.py --work $(COMPARE_DIR) \
 	    --simulator "$(COMPARE_SIM)" --zero-start "$(COMPARE_ZERO_START)" --jobs $(COMPARE_JOBS) \
 	    --period-ns $(COMPARE_PERIOD_NS) \
-	    $(if $(COMPARE_PLANT),--plant $(COMPARE_PLANT)) $(if $(COMPARE_RUNS),--only $(COMPARE_RUNS))
+	    $(if $(COMPARE_PLANT),--plant $(COMPARE_PLANT)) $(if $(COMPARE_RUNS),--only $(COMPARE_RUNS)) \
+	    $(if $(COMPARE_NO_CARRY),--carry '')
