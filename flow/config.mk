@@ -25,13 +25,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
 # The L outline was fixed at RTL freeze (specification, section Floorplan):
-# a 421.20 x 280.80 um box with its northeast notch of 168.48 x 140.26 um
-# removed. The notch's lower edge lies half a row above a rail, because the
-# grid drops a rail on that edge and leaves the taps under it unconnected.
+# a 421.20 x 280.80 um box with its northeast notch of 168.48 x 140.40 um
+# removed. The notch's lower edge lies on a row edge, and the row below it
+# ends at the notch corner (flow/tapcell.tcl).
 export SCE_DIE_WIDTH  = 421.20
 export SCE_DIE_HEIGHT = 280.80
 export SCE_NOTCH_X    = 252.72
-export SCE_NOTCH_Y    = 140.535
+export SCE_NOTCH_Y    = 140.40
 export DIE_AREA = 0 0 $(SCE_DIE_WIDTH) 0 $(SCE_DIE_WIDTH) $(SCE_NOTCH_Y) \
   $(SCE_NOTCH_X) $(SCE_NOTCH_Y) $(SCE_NOTCH_X) $(SCE_DIE_HEIGHT) 0 $(SCE_DIE_HEIGHT)
 export CORE_AREA = $(DIE_AREA)

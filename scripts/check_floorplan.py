@@ -122,6 +122,9 @@ def read_def(path):
         pins[name] = pin
     design["pins"] = pins
 
+    rows = re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)
+    design["rows"] = [(int(x), int(y), int(step)) for x, y, step in rows]
+
     design["nets"] = read_nets(section(text, "NETS"))
     design["special"] = read_nets(section(text, "SPECIALNETS"))
     return design
@@ -179,9 +182,18 @@ def check_outline(design, report):
     shape_ok = {(width, notch_y), (notch_x, height), (0, height), (width, 0)} <= points
     ratio = width / height
     report.check("outline aspect", abs(ratio - 1.5) <= 0.01, f"{ratio:.3f}")
-    report.check("notch size", shape_ok and abs(1 - notch_x / width - 0.4) <= 0.01
-                 and abs(1 - notch_y / height - 0.5) <= 0.01,
-                 f"{(width - notch_x) / design['dbu']:.2f} x {(height - notch_y) / design['dbu']:.2f} um")
+    # Demand 40% of the width by 50% of the height exactly, on the site grid
+    rows = design["rows"]
+    row_ys = sorted({y for x, y, step in rows})
+    row_pitch = min((b - a for a, b in zip(row_ys, row_ys[1:])), default=0)
+    site_widths = {step for x, y, step in rows}
+    on_grid = (len(site_widths) == 1 and row_pitch > 0 and notch_x % site_widths.pop() == 0
+               and (notch_y - row_ys[0]) % row_pitch == 0)
+    exact = 5 * notch_x == 3 * width and 2 * notch_y == height
+    dbu = design["dbu"]
+    report.check("notch size", shape_ok and exact and on_grid,
+                 f"{(width - notch_x) / dbu:.3f} x {(height - notch_y) / dbu:.3f} um from x {notch_x / dbu:.3f}, "
+                 f"y {notch_y / dbu:.3f} um, {'on' if on_grid else 'off'} the site grid")
     return (notch_x, notch_y, width, height)
 
 
