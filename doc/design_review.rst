@@ -68,8 +68,8 @@ PR5 from the review of the power recovery's plan, before its RTL changes.
    * - R10
      - A short core reset lowered the request while the ring still held the acknowledge, and a frame start just after the reset took the stale acknowledge as the answer and copied an old set.
      - high
-     - After a core reset the core waits until the synchronized acknowledge has been seen low before it raises a request.
-     - bench run ``reset_core`` (reset started in each cycle of an exchange)
+     - After a core reset the core waits 24 cycles and then until the synchronized acknowledge is low before it raises a request. The wait covers an exchange that the ring took from the request before the reset cut it, which can raise the acknowledge only after a minimum-length reset has ended (specification, section Configuration transfer).
+     - bench run ``reset_core`` (reset started in each cycle of an exchange, and 36 minimum-length resets that cut an exchange 0 to 2 cycles after the request rises, each followed by a frame start in the first cycle after the reset and a clear request committed 0 to 11 ring cycles later)
    * - R11
      - With rows 2j and 2j+1 in SRAM (j mod 2), the last word read of one sweep and the first word read of the next fell in the same cycle on the same SRAM when the first row reached word 15 and the second started inside the row.
      - medium

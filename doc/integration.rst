@@ -24,9 +24,9 @@ Outline and notch
    * - Bounding box
      - 421.20 x 280.80 um, origin at the southwest corner
    * - Notch (removed, northeast)
-     - x 252.72 to 421.20 um, y 140.535 to 280.80 um (168.48 x 140.265 um)
+     - x 252.72 to 421.20 um, y 140.40 to 280.80 um (168.48 x 140.40 um)
    * - Area of the L
-     - 94,641 um2
+     - 94,618 um2
    * - Orientation
      - R0 as delivered, every figure in this note in the block's coordinates
 
@@ -86,7 +86,9 @@ with several corners loaded the fast model takes the slow clock-to-output
 and hides hold misses at the top.
 
 Hold inside the block is +1.8 ps at FF (run 51), on the paths into bank
-0's address pins. Flat timing of a top
+0's address pins. The figure is an estimate, because the memories have only
+a typical Liberty view, whose cell delays are derated by 10% but whose
+setup and hold checks are not. Flat timing of a top
 with the block's netlist and SPEF can read internal hold a few
 picoseconds worse than the block alone, so time the block's internal hold
 again in context before you tape out.
@@ -288,7 +290,7 @@ is held. Either can be asserted alone.
      - Effect
    * - ``rst_core_n``
      - 8 cycles of ``clk_core``
-     - ends any frame, empties the row buffer and the pipeline, and sets restart. The banks and the difference map keep their contents
+     - ends any frame, empties the row buffer and the pipeline, and sets restart. The banks and the difference map keep their contents. The first configuration exchange after it starts no earlier than 24 cycles after the reset ends
    * - ``rst_ring_n``
      - 8 cycles of ``clk_ring``
      - drops a ring packet in progress and clears the staged sets' valid bits. The core runs on

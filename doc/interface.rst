@@ -139,17 +139,20 @@ Samples in
 A beat is transferred at a rising edge of ``clk_core`` where ``si_valid``
 and ``si_ready`` are both 1. The source must hold a beat and its sideband
 until it is transferred. ``si_ready`` is low during a core reset and in the
-first cycle after it, and otherwise falls only while the row buffer is full
-or while a beat of the next frame waits for its frame to open. A frame's
+first cycle after it, and otherwise falls only while the row buffer is full,
+while a beat of the next frame waits for its frame to open, or for one cycle
+after a frame start that ends an open frame (flag 0). A frame's
 burst is 8,192 beats, row 0 first, 32 beats a row, with ``si_last`` on the
 last one. Gaps between beats are allowed anywhere.
 
 A frame opens only after the frames before it have drained. Take E as the
 rising edge of ``clk_core`` that puts their last group on ``co_data``. The
 frame opens at edge E + 4 at the earliest, and later if the previous burst
-or the configuration exchange has not ended by then. A beat of the new frame
-that waits for the opening sees ``si_ready`` rise one edge after it, so
-never before edge E + 5.
+or the configuration exchange has not ended by then. Beats of the new frame
+offered while it waits to open are taken, up to the two that the input stage
+holds, and become the frame's first beats in order. ``si_ready`` then stays
+low until the frame opens. A beat of the new frame that waits for the
+opening sees ``si_ready`` rise one edge after it, so never before edge E + 5.
 
 Compound out
 ------------
@@ -182,8 +185,9 @@ four, counted from the first byte after the ring reset:
      - data. A read of this block replaces it with the register's value on the way out
 
 A packet for another target, or with another command, passes unchanged.
-A write to a read-only or unused address is ignored, and a read of an
-unused address returns 0. Gaps between the bytes of a packet are allowed.
+A write to a read-only or unused address is ignored, and a read of a
+write-only or unused address returns 0. Gaps between the bytes of a packet
+are allowed.
 
 Registers
 ~~~~~~~~~
@@ -239,7 +243,7 @@ little-endian. Unused bits read as 0.
      - error flags, bits 6:0 (section Errors of the specification)
    * - 0x71
      - ro
-     - status: bit 0 newest staged set valid, bit 1 exchange in progress, bit 2 events pending
+     - status: bit 0 newest staged set valid, bit 1 exchange in progress (1 from the ring seeing the core's request until it lowers the acknowledge), bit 2 events pending
    * - 0x7F
      - wo
      - commit: a write of any value
@@ -267,6 +271,8 @@ Where requests meet
      - The held set is the newest before that commit. The commit goes to the other set and is transferred at the next frame start. Its events join the pending events after the move, so they also wait for the next exchange
    * - Frame start during a burst, during a drain, or while a burst is discarded
      - Section Frames and errors of the specification gives each outcome. A frame never starts before the previous one has drained
+   * - Frame start and a beat at the same edge
+     - While a frame is open, the frame start acts first. A beat of a frame that has received beats is then discarded after the frame ends with flag 0 (a frame start at the edge of the 8,192nd beat costs row 255). The first beat of a frame that has opened with no beat merges the two starts. Otherwise the beat acts first. With no frame open or pending it is a stray (flag 3), and while a burst is discarded it is discarded too
    * - Bank read and write-back of one word
      - Reads use one phase of the engine clock and writes the other, so they never meet. The write-back of a word always follows its read by 9 cycles
    * - Row-buffer writer and a sweep's read on one SRAM

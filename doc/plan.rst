@@ -307,10 +307,17 @@ qualified crossing, enabled from the synchronized acknowledge. A frame
 never runs on mixed configuration, because the copy waits for the previous
 frame to drain.
 
-After a core reset the request is low, and the core waits until the
-synchronized acknowledge has been seen low before it raises a request, so
-that a stale acknowledge from before the reset is never taken as an
-answer. The core also synchronizes the ring's reset pin. A frame start
+After a core reset the request is low. The ring may already have sampled
+a request that the reset cut, and it then raises the acknowledge and lowers
+it again up to three ``clk_ring`` cycles (12 ns) after the request fell,
+which can be after a reset of minimum length has ended. The core therefore
+waits 24 cycles after the reset, and then until the synchronized
+acknowledge is low, before it raises a request. At least 29 cycles lie
+between the request falling and the first sample of the acknowledge that
+counts (18.1 ns at 625 ps, 19.7 ns at 678 ps), so an exchange from before
+the reset has always ended and its acknowledge is never taken as an answer.
+The wait holds back the first exchange after a core reset by 24 cycles.
+The core also synchronizes the ring's reset pin. A frame start
 that finds the ring domain in reset, or a ring reset during an exchange,
 ends the exchange with no copy, and the frame runs on the current shadow
 registers.
@@ -338,7 +345,7 @@ its 8,192nd beat.
    * - Frame start while a frame is open and has received beats
      - Flag 0. The frame ends. The new frame start stays pending while the old burst's remaining beats are accepted and discarded, through its ``si_last`` beat or up to a beat of row 0 when the discarded burst had passed row 0. That beat is the new frame's first beat
    * - Frame start while a frame is open and has received no beat, or while another frame start is pending
-     - The frame starts are merged into one, with no flag
+     - The frame starts are merged into one, with no flag. The merged start takes no set of its own. A set committed after the ring has held the set of the first start waits for the next frame start
    * - Beat whose ``si_row`` is not the expected row
      - Flag 1. The frame ends, and the beats up to ``si_last`` are discarded
    * - ``si_last`` before the 8,192nd beat
@@ -352,8 +359,9 @@ its 8,192nd beat.
    * - Frame opens without a valid shadow set
      - Flag 6. The frame is dropped and its burst discarded through ``si_last``
 
-While a frame start is pending, whatever the reason, a beat of row 0 that
-follows beats of another row is taken as the new frame's first beat. Where
+While a frame start is pending, whatever the reason, a beat of row 0 is
+taken as the new frame's first beat once the discarded burst has passed
+row 0, that is, has had a beat of another row or all 32 beats of row 0. Where
 one beat breaks two rules, the first beat's angle check comes first, and a
 beat of the wrong row that also carries ``si_last`` raises flag 1 alone.
 
@@ -409,20 +417,30 @@ low in ring reset and ring bytes are neither taken nor passed on.
      - What it does alone
    * - ``rst_core_n``
      - 8 cycles of ``clk_core``
-     - Ends any frame and pending frame start, empties the row buffer and the pipeline, clears the error flags and the shadow valid bit, sets restart, lowers the request and waits for the acknowledge to be seen low. The banks and the difference map keep their contents. The ring is not affected
+     - Ends any frame and pending frame start, empties the row buffer and the pipeline, clears the error flags and the shadow valid bit, sets restart, lowers the request and holds back the next request for 24 cycles and until the acknowledge is seen low. The banks and the difference map keep their contents. The ring is not affected
    * - ``rst_ring_n``
      - 8 cycles of ``clk_ring``
      - Drops a packet in progress, clears the staged sets' valid bits, the newest pointer, the working event bits and the pending events, and lowers the acknowledge. Working and staged data keep their values. The core runs on, and a frame start during the ring reset keeps the current shadow registers
 
 The minimum length covers the synchronizer (two cycles), opening the clock
 gates (one cycle), the reset itself and the registered fan-out of the
-synchronized reset.
+synchronized reset. It does not cover the round trip of a configuration
+exchange that a core reset cuts: the request's synchronizer in ``clk_ring``,
+the acknowledge and its release (three ``clk_ring`` cycles in all) and the
+acknowledge's synchronizer back. The core's wait after the reset covers
+that (section Configuration transfer).
 
 Seen from the ports, a reset ends at the third rising edge of its clock
 after the pin rises (two synchronizer stages and the reset register). The
 first cycle after the reset is the one that follows that edge: a frame
 start, a beat or a ring byte offered in it is taken, and one offered
 earlier is ignored. ``si_ready`` rises at the earliest one edge later.
+
+A reset begins at the third rising edge of its clock after the pin falls,
+where the reset register is set, and ``si_ready``, ``co_valid`` and
+``ring_out_valid`` are low after the fourth, so a beat offered at the fourth
+edge is still taken, and ended with the rest of the traffic, while a ring
+byte offered there is ignored.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -491,9 +509,9 @@ therefore set by the south row.
    * - Bounding box
      - 421.20 x 280.80 um (1.5:1), edges on the 0.54 um row and site grid
    * - Notch (removed, northeast)
-     - 168.48 x 140.26 um, its lower edge half a row above a rail
+     - 168.48 x 140.40 um, from x 252.72 um and y 140.40 um, on the row and site grid
    * - L area (die_area_um2)
-     - 94,641 um2
+     - 94,618 um2
    * - Utilization over the L after placement
      - 59.5% (cells, taps and macros)
 
@@ -521,8 +539,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at the timing restructure (commit fdb0d79), with the
-outline above: a 421.20 x 280.80 um box, a 168.48 x 140.26 um notch and an
-L of 94,641 um2. Any later RTL change needs a reason from a report, a
+outline above: a 421.20 x 280.80 um box, a 168.48 x 140.40 um notch and an
+L of 94,618 um2. Any later RTL change needs a reason from a report, a
 review or a failing test, and its commit message names that reason.
 
 One change followed: the per-pair copies of the bank write registers and
@@ -549,6 +567,12 @@ cycles and the difference-map SRAM in 19.8%, against 90.9% in which their
 clocks ran.
 Synthesis infers no gate on these kept registers. Section Clock gating
 lists the cycles in which each gated group is read.
+
+The frame sequencer then gained its wait after a core reset (section
+Configuration transfer), because the testbench's ``reset_core`` run lost a
+clear request committed just after a minimum-length core reset: the core
+took the acknowledge of the exchange that the reset had cut as the answer
+to its new request.
 
 Timing budgets
 --------------
