@@ -309,31 +309,41 @@ set after [eco_snapshot $block]
 # Find the nets whose pins changed or moved
 # A cell that stays in place with its footprint marks only the nets that
 # moved onto or off one of its pins, as buffer removal and pin swaps do.
-set touched {}
-dict for {name cell} $after {
-  set pins [lindex $cell 2]
-  if {![dict exists $before $name]} {
-    lappend touched {*}[dict values $pins]
-    continue
-  }
-  set old_pins [lindex [dict get $before $name] 2]
-  if {[lrange [dict get $before $name] 0 1] ne [lrange $cell 0 1]} {
-    lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
-    continue
-  }
-  dict for {pin net} $pins {
-    if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
-      lappend touched $net
-      if {[dict exists $old_pins $pin]} {
-        lappend touched [dict get $old_pins $pin]
+proc eco_touched_nets {block before after} {
+  set touched {}
+  dict for {name cell} $after {
+    set pins [lindex $cell 2]
+    if {![dict exists $before $name]} {
+      lappend touched {*}[dict values $pins]
+      continue
+    }
+    set old_pins [lindex [dict get $before $name] 2]
+    if {[lrange [dict get $before $name] 0 1] ne [lrange $cell 0 1]} {
+      lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
+      continue
+    }
+    dict for {pin net} $pins {
+      if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+        lappend touched $net
+        if {[dict exists $old_pins $pin]} {
+          lappend touched [dict get $old_pins $pin]
+        }
       }
     }
   }
-}
-dict for {name cell} $before {
-  if {![dict exists $after $name]} {
-    lappend touched {*}[dict values [lindex $cell 2]]
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      lappend touched {*}[dict values [lindex $cell 2]]
+    }
   }
+  set nets {}
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Rip up the changed nets
@@ -349,14 +359,7 @@ proc eco_rip {block nets} {
   }
   return $ripped
 }
-set touched_nets {}
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lappend touched_nets $net
-  }
-}
-set ripped [eco_rip $block $touched_nets]
+set ripped [eco_rip $block [eco_touched_nets $block $before $after]]
 puts "ECO: [dict size $after] cells, $ripped nets ripped up"
 
 # Hold the kept wires off their nets while the global route ends
@@ -364,20 +367,23 @@ puts "ECO: [dict size $after] cells, $ripped nets ripped up"
 # changed in the session, a change of Vt alone included (21,790 nets more
 # than those ripped up in a trial at a 625 ps core period). The wires left
 # are detached for that step and put back on their nets after it.
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $wire detach
-    lappend held $wire $net
+proc eco_end_global_route {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend held $wire $net
+    }
   }
+  global_route -end_incremental
+  foreach {wire net} $held {
+    $wire attach $net
+  }
+  puts "ECO: wires of [expr {[llength $held] / 2}] nets kept"
 }
-global_route -end_incremental
-foreach {wire net} $held {
-  $wire attach $net
-}
-puts "ECO: wires of [expr {[llength $held] / 2}] nets kept"
+eco_end_global_route $block
 
 # Collect the nets whose wires reach into any of the boxes
 proc eco_nets_in_boxes {block boxes} {
@@ -485,61 +491,65 @@ proc eco_unwired {block} {
 # clean round rips up the memory clock nets over 60 ps at the slow corner.
 # After three rounds with violations left every signal net is routed again
 # from its guide, as the flow's own route does.
-set route_rounds 3
-set memory_slew_limit 60.0
-set violations -1
-for {set round 1} {$round <= $route_rounds} {incr round} {
-  set route_start [clock seconds]
-  set unwired [eco_unwired $block]
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1} message]} {
-    puts "ECO: route round $round stopped: $message"
-    set violations -1
-  } else {
-    set violations [detailed_route_num_drvs]
-  }
-  puts [format "ECO: route round %d, %d nets routed, %d violations, %d nets rerouted so far, %d s" \
-    $round $unwired $violations [eco_rerouted $block $input_wires] [expr {[clock seconds] - $route_start}]]
-  if {$round == $route_rounds} break
+proc eco_route {block input_wires} {
+  set route_rounds 3
+  set memory_slew_limit 60.0
+  set violations -1
+  for {set round 1} {$round <= $route_rounds} {incr round} {
+    set route_start [clock seconds]
+    set unwired [eco_unwired $block]
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+          -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1} message]} {
+      puts "ECO: route round $round stopped: $message"
+      set violations -1
+    } else {
+      set violations [detailed_route_num_drvs]
+    }
+    puts [format "ECO: route round %d, %d nets routed, %d violations, %d nets rerouted so far, %d s" \
+      $round $unwired $violations [eco_rerouted $block $input_wires] [expr {[clock seconds] - $route_start}]]
+    if {$round == $route_rounds} break
 
-  # Rip up the nets at the markers, and those of pins left without access
-  if {$violations != 0} {
-    set nets [eco_marker_nets $block]
-    if {$violations < 0} {
-      foreach token [regexp -all -inline {\S+/\S+} $message] {
-        set iterm [$block findITerm [string trim $token ".,:'\"()"]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
+    # Rip up the nets at the markers, and those of pins left without access
+    if {$violations != 0} {
+      set nets [eco_marker_nets $block]
+      if {$violations < 0} {
+        foreach token [regexp -all -inline {\S+/\S+} $message] {
+          set iterm [$block findITerm [string trim $token ".,:'\"()"]]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
         }
       }
+    } else {
+      eco_extract after
+      set nets [eco_memory_clock_nets $block $memory_slew_limit]
     }
-  } else {
-    eco_extract after
-    set nets [eco_memory_clock_nets $block $memory_slew_limit]
+    if {![llength $nets]} break
+    global_route -start_incremental
+    set ripped [eco_rip $block [lsort -unique $nets]]
+    global_route -end_incremental
+    puts "ECO: $ripped nets ripped up for route round [expr {$round + 1}]"
   }
-  if {![llength $nets]} break
-  global_route -start_incremental
-  set ripped [eco_rip $block [lsort -unique $nets]]
-  global_route -end_incremental
-  puts "ECO: $ripped nets ripped up for route round [expr {$round + 1}]"
-}
 
-# Route every signal net again if the rounds left violations
-if {$violations == 0} {
-  puts "ECO: route path: incremental, wires of the unchanged nets kept"
-} else {
-  set cleared [eco_rip $block [$block getNets]]
-  puts "ECO: route path: full reroute, $violations violations left after round $round, wires of $cleared nets taken off"
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
-  set violations [detailed_route_num_drvs]
-}
-puts "ECO: [eco_rerouted $block $input_wires] nets rerouted, $violations router violations"
+  # Route every signal net again if the rounds left violations
+  if {$violations == 0} {
+    puts "ECO: route path: incremental, wires of the unchanged nets kept"
+  } else {
+    set cleared [eco_rip $block [$block getNets]]
+    puts "ECO: route path: full reroute, $violations violations left after round $round, wires of $cleared nets taken off"
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+  }
+  puts "ECO: [eco_rerouted $block $input_wires] nets rerouted, $violations router violations"
 
-# Fill again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  # Fill again
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  return $violations
+}
+set violations [eco_route $block $input_wires]
 
 # Time the result
 eco_extract after
@@ -557,6 +567,101 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   }
 }
 puts [format "ECO: worst memory clock pin slew %.1f ps at %s" $worst_slew $worst_pin]
+
+# Upsize weak drivers on the paths into the memories
+# The repair above times on placement estimates, which read the long wires
+# of the bank write data far faster than the extraction: an INVx1 that
+# drives 16 fF there read 178 ps of slew and left bank 0's wd_in[242]
+# 17.5 ps short at 625 ps where the repair saw 8.3 ps to spare (run 55).
+# Sized before that repair, the same cells sent it to resize 16,174 cells
+# and to an SLVT share of 27.9% (run 56). So, on the routed extraction,
+# each inverter or buffer whose output slew is over 80 ps, on a path into a
+# memory input within 10 ps of setup, takes the one of the next four sizes
+# of its own Vt that gives the path the most slack, where the memory input
+# keeps 30 ps of hold. Its nets are then routed again.
+remove_fillers
+set before [eco_snapshot $block]
+global_route -start_incremental
+set memory_inputs {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $pin name] ne "clk"} {
+      lappend memory_inputs $pin
+    }
+  }
+}
+set driver_sizes {
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+set sized 0
+foreach path_end [find_timing_paths -path_delay max -to $memory_inputs -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max 10.0 -sort_by_slack] {
+  set endpoint [get_property $path_end endpoint]
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 80.0} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^((INV|BUF)x\d+f?)_ASAP7_75t_(\w+)$} $master -> size kind vt]} continue
+    set odb_cell [$block findInst [get_full_name $cell]]
+    if {$odb_cell ne "NULL" && [$odb_cell isDoNotTouch]} continue
+    set chosen $master
+    set best [get_property $endpoint slack_max]
+    set index [lsearch [dict get $driver_sizes $kind] $size]
+    foreach candidate [lrange [dict get $driver_sizes $kind] [expr {$index + 1}] [expr {$index + 4}]] {
+      if {![llength [get_lib_cells -quiet */${candidate}_ASAP7_75t_$vt]]} continue
+      replace_cell $cell ${candidate}_ASAP7_75t_$vt
+      set setup [get_property $endpoint slack_max]
+      set hold [get_property $endpoint slack_min]
+      if {$setup > $best && $hold >= 30.0} {
+        set chosen ${candidate}_ASAP7_75t_$vt
+        set best $setup
+      }
+    }
+    replace_cell $cell $chosen
+    if {$chosen ne $master} {
+      incr sized
+    }
+  }
+}
+puts "ECO: $sized drivers on paths into the memories upsized"
+detailed_placement
+set ripped [eco_rip $block [eco_touched_nets $block $before [eco_snapshot $block]]]
+puts "ECO: $ripped nets ripped up for the upsized drivers"
+eco_end_global_route $block
+if {$sized} {
+  set violations [eco_route $block $input_wires]
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+eco_extract sized
+eco_report "after the drivers into the memories"
+
+# Speed up each clock's root chain by threshold voltage
+# The buffers from a clock port to the tree's first branch carry every sink
+# of that clock, so their delay adds to the insertion alone and cancels in
+# every path within the clock. The tree builder made them RVT in run 55,
+# 265 ps from clk_core to its first branch against 135 ps in SLVT in release
+# 1.3. Each takes the SLVT cell of its own footprint, which keeps its wires.
+foreach clock_port {clk_core clk_ring} {
+  set net [[$block findBTerm $clock_port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} break
+    if {$vt ne "SL"} {
+      replace_cell [get_cells [$inst getName]] ${base}_ASAP7_75t_SL
+      puts "ECO: clock root [$inst getName] $master to ${base}_ASAP7_75t_SL"
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+}
 
 # Count the SLVT share of standard cells
 # Taps, fillers and decaps have no Vt choice and are left out, as sign-off
@@ -680,14 +785,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # slower Vt of their own footprint where their output keeps 30 ps of setup
 # slack. Hold buffers there moved the bank write data routes of pair 0
 # and missed 625 ps by 8.1 to 27.7 ps (runs 49 and 50).
-set memory_inputs {}
-foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
-  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-    if {[get_property $pin name] ne "clk"} {
-      lappend memory_inputs $pin
-    }
-  }
-}
 set memory_hold_margin 30.0
 for {set pass 0} {$pass < 4} {incr pass} {
   set changed [eco_slow_hold_paths $block [find_timing_paths -path_delay min -to $memory_inputs \
