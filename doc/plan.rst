@@ -316,7 +316,8 @@ acknowledge is low, before it raises a request. At least 29 cycles lie
 between the request falling and the first sample of the acknowledge that
 counts (18.1 ns at 625 ps, 19.7 ns at 678 ps), so an exchange from before
 the reset has always ended and its acknowledge is never taken as an answer.
-The wait holds back the first exchange after a core reset by 24 cycles.
+With a frame start pending and the acknowledge low, the request rises at
+the 26th rising edge after the reset ends, and never earlier.
 The core also synchronizes the ring's reset pin. A frame start
 that finds the ring domain in reset, or a ring reset during an exchange,
 ends the exchange with no copy, and the frame runs on the current shadow
