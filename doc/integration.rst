@@ -219,10 +219,10 @@ scale with the period. Both run at 10 ns in scan shift, where the tester must dr
 from one timing generator and raise ``clk_ring`` 5 ns after ``clk_core``.
 Port budgets count from the mean clock arrival at the block's registers, so
 balance the top's clock to the insertion delays below, which the Liberty
-models also carry. The figures are measured on the routed design of run 50
+models also carry. The figures are measured on the routed design of run 58
 with its parasitics, late arrivals, and are the same in both modes and both
 grades. The memories' clocks lead the mean of all register clock pins by
-76.5 ps at SS, 53.8 ps at TT and 40.9 ps at FF. The skew column includes the write-gather and read
+91.2 ps at SS, 62.6 ps at TT and 45.8 ps at FF. The skew column includes the write-gather and read
 select registers, which are clocked about 145 and 60 ps early at SS on
 purpose (specification, section Timing budgets); none of them is a port
 register.
@@ -239,39 +239,39 @@ register.
      - Mean at the memories
    * - ``clk_core``
      - SS
-     - 467.2 ps
-     - 496.2 ps
-     - 179.9 ps
-     - 390.7 ps
+     - 576.0 ps
+     - 601.9 ps
+     - 178.0 ps
+     - 484.8 ps
    * - ``clk_core``
      - TT
-     - 344.0 ps
-     - 363.5 ps
-     - 137.1 ps
-     - 290.2 ps
+     - 424.2 ps
+     - 452.2 ps
+     - 150.5 ps
+     - 361.6 ps
    * - ``clk_core``
      - FF
-     - 277.1 ps
-     - 292.4 ps
-     - 114.8 ps
-     - 236.3 ps
+     - 341.2 ps
+     - 372.5 ps
+     - 140.3 ps
+     - 295.4 ps
    * - ``clk_ring``
      - SS
-     - 301.0 ps
-     - 304.8 ps
-     - 9.0 ps
+     - 330.1 ps
+     - 332.9 ps
+     - 9.8 ps
      - 
    * - ``clk_ring``
      - TT
-     - 222.8 ps
-     - 227.1 ps
-     - 13.3 ps
+     - 244.1 ps
+     - 248.5 ps
+     - 9.8 ps
      - 
    * - ``clk_ring``
      - FF
-     - 180.8 ps
-     - 187.2 ps
-     - 19.3 ps
+     - 197.4 ps
+     - 203.2 ps
+     - 13.8 ps
      - 
 
 Resets
