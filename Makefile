@@ -64,7 +64,7 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget ci-steps SIGNOFF_JOBS=6 EQUIV_THREADS=4
 	@echo "ci: passed"
 
-ci-steps: model ci-function compare-1-2-grades gate-bench gate-bench-plants synth equiv ci-early ci-floorplan ci-layout ci-equiv
+ci-steps: model ci-function compare-1-2-grades gate-bench gate-bench-plants reset-wait-bench reset-wait-plants synth equiv ci-early ci-floorplan ci-layout ci-equiv
 
 # Order the flow's stages for parallel make
 pnr-inputs: synth

@@ -46,13 +46,6 @@ files = ["tb/sce_tb_pkg.sv", "tb/sce_gate_pkg.sv", "tb/sce_gate_probe.sv", "tb/s
 plusargs = ["+case=tests/cases/restart.txt +period_ns=0.678", "+case=tests/cases/workload.txt +period_ns=0.678"]
 timescale = "1ns/1ps"
 
-# Reset wait bench, on the request and acknowledge nets
-[[extra_bench]]
-top = "sce_reset_wait_tb"
-files = ["tb/sce_reset_wait_tb.sv"]
-plusargs = ["+period_ns=0.678"]
-timescale = "1ns/1ps"
-
 # SDC views of this grade
 [[rebuilt]]
 committed = "views/sce_func.sdc"

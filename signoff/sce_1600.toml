@@ -52,13 +52,6 @@ files = ["tb/sce_tb_pkg.sv", "tb/sce_gate_pkg.sv", "tb/sce_gate_probe.sv", "tb/s
 plusargs = ["+case=tests/cases/restart.txt +period_ns=0.625", "+case=tests/cases/workload.txt +period_ns=0.625"]
 timescale = "1ns/100fs"
 
-# Reset wait bench, on the request and acknowledge nets
-[[extra_bench]]
-top = "sce_reset_wait_tb"
-files = ["tb/sce_reset_wait_tb.sv"]
-plusargs = ["+period_ns=0.625"]
-timescale = "1ns/100fs"
-
 # SDC views of this grade
 # The 1.475 GHz grade checks its own pair; the GDS, LEF, Liberty, netlist and
 # SPEF views serve both.
