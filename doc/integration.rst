@@ -3,8 +3,8 @@ Cusimanse-SCE integration notes
 
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
-below are taken from the routed design of run 50 (commit 1071631), which
-the clean build of run 51 rebuilt byte for byte. The block is delivered in two speed
+below are taken from the routed design of run 58 (commit bec96de), which
+the clean build of run 59 rebuilt byte for byte. The block is delivered in two speed
 grades from one layout: 1.475 GHz (``clk_core`` at 678 ps at SS) and
 1.6 GHz (625 ps at SS). Every view serves both grades except the SDC
 views, which are given for each grade. The ports and the register ring are
@@ -85,10 +85,12 @@ in a session of its own with only its corner's libraries loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
 and hides hold misses at the top.
 
-Hold inside the block is +1.8 ps at FF (run 51), on the paths into bank
-0's address pins. The figure is an estimate, because the memories have only
-a typical Liberty view, whose cell delays are derated by 10% but whose
-setup and hold checks are not. Flat timing of a top
+Hold inside the block is +3.8 ps at FF (run 59), on a scan shift hop
+between two bank write data registers. The paths into the memories keep
++22.2 ps of hold at FF (own timing on sign-off's extraction of run 58).
+That figure is an estimate, because the memories have only a typical
+Liberty view, whose cell delays are derated by 10% but whose setup and
+hold checks are not. Flat timing of a top
 with the block's netlist and SPEF can read internal hold a few
 picoseconds worse than the block alone, so time the block's internal hold
 again in context before you tape out.
@@ -102,7 +104,7 @@ present, and that M1 to M7 are obstructed over at least 95% of the L with
 each signal pin clear by the minimum spacing. It then times each Liberty
 model under a wrapper, and compares the setup and hold slack through 34
 port figures (``si_*``, ``frame_start``, ``co_*`` and ``ring_*``) with the
-routed block at the same corner and with the same constraints. The tolerance is 2 ps. The own checks of run 50 ran it on that
+routed block at the same corner and with the same constraints. The tolerance is 2 ps. The own checks of run 58 ran it on that
 build's views, which equal the committed ones, and every port figure
 agreed within the tolerance at SS, TT and FF. Each grade's SDC views are read back into the timer on the routed
 block, and give the same worst slacks and core period as the constraints
@@ -431,77 +433,78 @@ fourteen idle ones at 0.2 mW each, from the same run's figures.
      - Drop on VDD
      - Drop on VSS
    * - 1.475 GHz (678 ps)
-     - 195.3 mW
-     - 55.3 mW
-     - 86.1 mW
-     - 1.77%
-     - 2.01%
+     - 195.8 mW
+     - 55.8 mW
+     - 86.6 mW
+     - 1.88%
+     - 1.73%
    * - 1.6 GHz (625 ps)
-     - 211.7 mW
-     - 59.3 mW
-     - 92.7 mW
-     - 1.90%
-     - 2.17%
+     - 212.3 mW
+     - 59.9 mW
+     - 93.3 mW
+     - 2.03%
+     - 1.86%
 
 By part, from the per-instance table of each run's power check:
 
-.. list-table:: Power by part, mW, release 1.2 (run 43) and release 1.3 (run 51)
+.. list-table:: Power by part, mW, release 1.3 (run 51) and this build (run 60)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Part
-     - 1.475 GHz, 1.2
      - 1.475 GHz, 1.3
-     - 1.6 GHz, 1.2
+     - 1.475 GHz, now
      - 1.6 GHz, 1.3
+     - 1.6 GHz, now
    * - Memory figures of the limits
      - 140.00
      - 140.00
      - 152.40
      - 152.40
    * - Memories, Liberty pins
-     - 17.42
      - 10.90
-     - 18.58
+     - 10.88
      - 11.55
+     - 11.53
    * - Flip-flops
-     - 19.77
      - 15.91
-     - 21.29
+     - 15.76
      - 17.13
+     - 16.97
    * - Clock-tree buffers
-     - 12.61
      - 11.32
-     - 13.57
+     - 11.73
      - 12.18
+     - 12.62
    * - Clock gates
      - 0.71
      - 0.71
-     - 0.76
+     - 0.77
      - 0.77
    * - Combinational cells
-     - 26.01
      - 16.43
-     - 28.00
+     - 16.69
      - 17.69
+     - 17.97
    * - The design's part (power less the memory figures)
-     - 76.52
      - 55.27
-     - 82.20
+     - 55.78
      - 59.31
+     - 59.85
    * - ``power_mw`` (goal 205.0 and 222.3 mW)
-     - 216.52
      - 195.27
-     - 234.60
+     - 195.78
      - 211.71
+     - 212.25
 
-The figures are sign-off's, from the clean build of run 51 (commit
-1071631). The two-bank figure replaces fourteen banks' active figure by
-0.2 mW: 195.3 − 14 × (8.0 − 0.2) mW at 1.475 GHz, and 211.7 −
+The figures are sign-off's, from run 60 on the clean build of run 59
+(commit 39938ea). The two-bank figure replaces fourteen banks' active
+figure by 0.2 mW: 195.8 − 14 × (8.0 − 0.2) mW at 1.475 GHz, and 212.3 −
 14 × (8.7 − 0.2) mW at 1.6 GHz, where the idle figure is taken as the
 requirements' 0.2 mW at both grades. Release 1.2 gave 216.5 and 234.6 mW
-(run 39). The worst drop lies near the clock buffers between the banks'
-rows. The drop in the top's grid down to the block's straps adds to it,
+(run 39), and release 1.3 195.3 and 211.7 mW (run 51). The worst drop
+at 678 ps lies at x 37 um, y 147 um, just east of the second row-buffer
+SRAM, among the hold buffers at its pins. The drop in the top's grid down to the block's straps adds to it,
 so the chip's budget for static drop must cover both.
 
 Open items
@@ -517,4 +520,4 @@ with its figure and cause.
    * - Item
      - State
    * - Port register skew
-     - 31.5 ps at SS against 30 ps between the earliest and latest ``clk_core`` port registers (22.8 ps at TT and 24.1 ps at FF meet it), in both grades (run 50). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
+     - 33.1 ps at SS, 37.0 ps at TT and 42.6 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades (run 58). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate

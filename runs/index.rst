@@ -578,6 +578,69 @@ something.
      - 0
      - 0
      - 10,576 (sign-off)
+   * - 54
+     - 56b8ded
+     - release 1.3 rebuilt from an empty folder on this machine as a reference: ECO round +11.8 / +7.8 ps at 625 ps (flow), clocks as run 50's
+     - +11.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 
+   * - 55
+     - 6e214f8
+     - the wait after a core reset and the notch at y 140.40 um, from synthesis (48,509 cells); sign-off slack passes (+54.4 / +1.4 ps, hold +3.8 ps); stage band 102.4 ps; tree 190 ps later than release 1.3's
+     - -17.3
+     - -39
+     - +6.9
+     - 0
+     - 0
+     - 
+   * - 56
+     - 
+     - ECO trial: drivers into the memories upsized before the repair (582 cells); the repair resized 16,174 cells, SLVT share 27.93%; not taken
+     - +7.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 
+   * - 57
+     - 
+     - ECO round: drivers into the memories upsized on the routed extraction (6 cells, 18 nets); sign-off +70.3 / +17.3 ps, hold +3.8 ps; stage band 50.5 ps; 195.8 mW
+     - +7.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 
+   * - 58
+     - bec96de
+     - ECO round: clock root chains to SLVT (3 buffers); mean insertion 576.0 ps at SS; sign-off slack and electrical pass (+79.9 / +26.9 ps, hold +3.8 ps); own checks pass but the port-register skew (33.1 ps at SS)
+     - +79.9 / +26.9 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 
+   * - 59
+     - 7548d17
+     - make signoff --record from a fresh clone, DEF, netlist and views as run 58's: ERROR mutants (the reset wait bench reads inner nets, which the mutant netlist lacks); 1.6 GHz run stopped
+     - +79.9 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 10,749 (sign-off)
+   * - 60
+     - 39938ea
+     - make signoff --record on run 59's clone, DEF and netlist as run 58's: SIGNOFF PASS sce (30 passed), SIGNOFF PASS sce_1600 (29 passed); 195.8 and 212.3 mW
+     - +79.9 / +26.9 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 10,749 (sign-off)
 
 Records:
 
@@ -609,6 +672,7 @@ Records:
 - ``run_045_clock_tree.rst``: clock tree trials (leaf gates, cluster and slew settings, early registers on branches of their own), none taken
 - ``run_046_closure_1_3.rst``: closure of release 1.3 at 625 ps: pins kept, reset buffers, the memory lead and memory-input hold set in the ECO round
 - ``run_051_release_1_3.rst``: release 1.3, make signoff of both grades from a clean checkout, the release runs, power by part before and after, and the tree before and after
+- ``run_054_reset_wait_and_notch.rst``: the wait after a core reset and the notch at half the height, the drivers into the memories and the clock root chains in the ECO round
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
