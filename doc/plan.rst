@@ -344,7 +344,7 @@ its 8,192nd beat.
    * - Event
      - Outcome
    * - Frame start while a frame is open and has received beats
-     - Flag 0. The frame ends. The new frame start stays pending while the old burst's remaining beats are accepted and discarded, through its ``si_last`` beat or up to a beat of row 0 when the discarded burst had passed row 0. That beat is the new frame's first beat
+     - Flag 0. The frame ends. The new frame start stays pending while the old burst's remaining beats are accepted and discarded, through its ``si_last`` beat or up to a beat of row 0 that the rule below the table lets through. That beat is the new frame's first beat
    * - Frame start while a frame is open and has received no beat, or while another frame start is pending
      - The frame starts are merged into one, with no flag. The merged start takes no set of its own. A set committed after the ring has held the set of the first start waits for the next frame start
    * - Beat whose ``si_row`` is not the expected row
@@ -361,10 +361,12 @@ its 8,192nd beat.
      - Flag 6. The frame is dropped and its burst discarded through ``si_last``
 
 While a frame start is pending, whatever the reason, a beat of row 0 is
-taken as the new frame's first beat once the discarded burst has passed
-row 0, that is, has had a beat of another row or all 32 beats of row 0. Where
-one beat breaks two rules, the first beat's angle check comes first, and a
-beat of the wrong row that also carries ``si_last`` raises flag 1 alone.
+taken as the new frame's first beat once the discarded burst has had a
+beat of another row, or its frame had taken all 32 beats of row 0 before
+it ended. Beats of row 0 that are discarded never count toward the 32.
+Where one beat breaks two rules, the first beat's angle check comes first,
+and a beat of the wrong row that also carries ``si_last`` raises flag 1
+alone.
 
 A frame that ends early sweeps the complete rows that it buffered, as
 final, and drops a partial row. Rows and bands that it did not reach keep
