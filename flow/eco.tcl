@@ -149,6 +149,326 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
     [get_full_name $driver] $master $chosen $slew $chosen_slew]
 }
 
+# Balance the free-running branch against the engine-gated branch
+# The port registers lie on both sides of the engine clock gate: the input
+# registers and si_ready on the free-running branch, the output registers
+# and most chain ends behind the gate. The tree builder balanced the two
+# sides with a chain of single-load buffers ahead of the free-running branch
+# (its trunk), mostly RVT, where the gated side is mostly SLVT and LVT. RVT
+# slows more from FF to SS, so the trunk left the free-running registers
+# 8 ps ahead of the gated ones at SS and 14 ps at FF, and the port
+# registers spread over 33.1, 37.0 and 42.6 ps at SS, TT and FF (run 58).
+# A change of the trunk moves every free-running register by the same time
+# at a corner. So each change that the step may make, a trunk cell's Vt or
+# a delay buffer ahead of the trunk, is tried alone on the extraction and
+# taken back, its shift at the slow and fast corners noted, and the set of
+# changes is chosen whose summed shifts give the least port-register spread
+# at the worse of the two corners, with the free-running window nearest the
+# middle of the gated one. Port registers are counted as the clocks check
+# counts them: registers on clk_core fed by an input other than the clocks,
+# resets and scan_en, or feeding an output, scan ports included. The step
+# runs ahead of the memory lead and the repair, which then set the lead and
+# mend the paths between the two branches that the shift moved.
+proc eco_late_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk_core arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+proc eco_clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+# The cells from a register's clock pin up to the engine gate's clock net,
+# top first, and whether the engine gate lies above the register
+proc eco_clock_path {inst engine_gate split_net} {
+  set path {}
+  set iterm [$inst findITerm CLK]
+  while {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $split_net} {
+    set driver [eco_clock_driver $iterm]
+    if {$driver eq "NULL"} break
+    if {$driver eq $engine_gate} {
+      return [list 1 $path]
+    }
+    set path [linsert $path 0 $driver]
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} break
+  }
+  return [list 0 $path]
+}
+proc eco_check_port_registers {} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+    {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en)$}]
+  set outputs [lmap port [all_outputs] {get_full_name $port}]
+  set cells [dict create]
+  foreach inst [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] {
+    dict set cells [get_full_name $inst] 1
+  }
+  foreach inst [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells] {
+    dict set cells [get_full_name $inst] 1
+  }
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set name [get_full_name [get_property $pin instance]]
+    if {![dict exists $cells $name]} continue
+    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+    lappend registers $name
+  }
+  return $registers
+}
+# Port-register windows at a corner: free-running low and high, gated low
+# and high
+proc eco_port_windows {scene} {
+  set free {}
+  set gated {}
+  foreach {pin side} $::balance_pins {
+    lappend [expr {$side ? "gated" : "free"}] [eco_late_arrival $pin $scene]
+  }
+  return [list [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] \
+               [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]]
+}
+proc eco_free_mean {scene} {
+  set total 0.0
+  set count 0
+  foreach {pin side} $::balance_pins {
+    if {$side} continue
+    set total [expr {$total + [eco_late_arrival $pin $scene]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+# Spread and the offset of the free-running window's middle from the gated
+# one's, after a shift of the free-running side
+proc eco_spread {window shift} {
+  lassign $window free_low free_high gated_low gated_high
+  set low [expr {min($gated_low, $free_low + $shift)}]
+  set high [expr {max($gated_high, $free_high + $shift)}]
+  set offset [expr {abs(($free_low + $free_high) / 2.0 + $shift - ($gated_low + $gated_high) / 2.0)}]
+  return [list [expr {$high - $low}] $offset]
+}
+proc eco_insert_delay {block master head name} {
+  set pin [$head findITerm A]
+  set source [$pin getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set delay_net [odb::dbNet_create $block ${name}_net]
+  $delay_net setSigType CLOCK
+  $pin disconnect
+  $pin connect $delay_net
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $delay_net
+  $delay setLocation {*}[$head getLocation]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+proc eco_remove_delay {delay} {
+  set source [[$delay findITerm A] getNet]
+  set delay_net [[$delay findITerm Y] getNet]
+  set loads [lmap iterm [$delay_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $delay
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbNet_destroy $delay_net
+}
+
+set engine_gate [$block findInst u_engine_clock_gate.u_icg]
+if {$engine_gate eq "NULL"} {
+  error "ECO: no engine clock gate u_engine_clock_gate.u_icg"
+}
+set split_net [[$engine_gate findITerm CLK] getNet]
+set ::balance_pins {}
+set free_paths {}
+foreach name [eco_check_port_registers] {
+  lassign [eco_clock_path [$block findInst $name] $engine_gate $split_net] gated path
+  lappend ::balance_pins [get_pins $name/CLK] $gated
+  if {!$gated} {
+    lappend free_paths $path
+  }
+}
+# The trunk: the buffers that every free-running port register's clock
+# passes, from the engine gate's clock net down to the first fork
+set trunk {}
+set first_path [lindex $free_paths 0]
+for {set level 0} {$level < [llength $first_path]} {incr level} {
+  set cell [lindex $first_path $level]
+  if {![string match BUF* [[$cell getMaster] getName]]} break
+  set shared 1
+  foreach path $free_paths {
+    if {[lindex $path $level] ne $cell} {
+      set shared 0
+      break
+    }
+  }
+  if {!$shared} break
+  lappend trunk $cell
+  set loads [lmap iterm [[[$cell findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
+  if {[llength $loads] > 1} break
+}
+if {![llength $trunk]} {
+  error "ECO: no trunk ahead of the free-running port registers"
+}
+set free_count [llength $free_paths]
+puts [format "ECO: balance: %d port registers, %d free-running; trunk %s" \
+  [expr {[llength $::balance_pins] / 2}] $free_count \
+  [join [lmap cell $trunk {format "%s (%s)" [$cell getName] [[$cell getMaster] getName]}] ", "]]
+foreach scene {slow fast} {
+  set window($scene) [eco_port_windows $scene]
+  set base_mean($scene) [eco_free_mean $scene]
+  lassign [eco_spread $window($scene) 0] spread offset
+  puts [format "ECO: balance before, %s: free-running %.1f to %.1f ps, gated %.1f to %.1f ps, spread %.1f ps" \
+    $scene {*}$window($scene) $spread]
+}
+
+# Note each change's shift alone
+# A change is a trunk cell's Vt, or a run of one to six delay buffers of one
+# Vt; the shift of n buffers is taken as n times that of one.
+set options {}
+foreach cell $trunk {
+  set master [[$cell getMaster] getName]
+  regexp {^(.*_ASAP7_75t_)(\w+)$} $master -> stem vt
+  set choices [list [list keep 0.0 0.0 $master]]
+  foreach other {R L SL} {
+    if {$other eq $vt || [[ord::get_db] findMaster $stem$other] eq "NULL"} continue
+    replace_cell [get_cells [$cell getName]] $stem$other
+    set shift_slow [expr {[eco_free_mean slow] - $base_mean(slow)}]
+    set shift_fast [expr {[eco_free_mean fast] - $base_mean(fast)}]
+    replace_cell [get_cells [$cell getName]] $master
+    lappend choices [list $other $shift_slow $shift_fast $stem$other]
+  }
+  lappend options $choices
+}
+set delay_choices [list [list none 0.0 0.0 ""]]
+foreach vt {R L SL} {
+  set master BUFx2_ASAP7_75t_$vt
+  set delay [eco_insert_delay $block $master [lindex $trunk 0] clk_core_balance_trial]
+  set shift_slow [expr {[eco_free_mean slow] - $base_mean(slow)}]
+  set shift_fast [expr {[eco_free_mean fast] - $base_mean(fast)}]
+  eco_remove_delay $delay
+  for {set count 1} {$count <= 6} {incr count} {
+    lappend delay_choices [list $count [expr {$count * $shift_slow}] [expr {$count * $shift_fast}] $master]
+  }
+}
+foreach cell $trunk choices $options {
+  foreach choice [lrange $choices 1 end] {
+    puts [format "ECO: balance option %s as %s: %+.1f ps slow, %+.1f ps fast" \
+      [$cell getName] [lindex $choice 3] [lindex $choice 1] [lindex $choice 2]]
+  }
+}
+foreach choice [lrange $delay_choices 1 end] {
+  if {[lindex $choice 0] == 1} {
+    puts [format "ECO: balance option one %s ahead of the trunk: %+.1f ps slow, %+.1f ps fast" \
+      [lindex $choice 3] [lindex $choice 1] [lindex $choice 2]]
+  }
+}
+
+# Choose the set of changes
+# Worst spread first, then the middle offset at the worse corner; each
+# change costs 0.05 ps, so that of two near sets the smaller one is taken.
+proc eco_balance_sets {options} {
+  if {![llength $options]} {
+    return [list [list {} 0.0 0.0 0]]
+  }
+  set sets {}
+  foreach rest [eco_balance_sets [lrange $options 1 end]] {
+    lassign $rest picks slow fast changes
+    foreach choice [lindex $options 0] {
+      lassign $choice name shift_slow shift_fast
+      lappend sets [list [linsert $picks 0 $choice] [expr {$slow + $shift_slow}] [expr {$fast + $shift_fast}] \
+        [expr {$changes + ($name ne "keep")}]]
+    }
+  }
+  return $sets
+}
+set best ""
+set best_score 1e9
+foreach candidate [eco_balance_sets $options] {
+  lassign $candidate picks trunk_slow trunk_fast changes
+  foreach delay $delay_choices {
+    lassign $delay count delay_slow delay_fast
+    set cost [expr {$changes + ($count eq "none" ? 0 : $count)}]
+    set shift_slow [expr {$trunk_slow + $delay_slow}]
+    set shift_fast [expr {$trunk_fast + $delay_fast}]
+    lassign [eco_spread $window(slow) $shift_slow] spread_slow offset_slow
+    lassign [eco_spread $window(fast) $shift_fast] spread_fast offset_fast
+    set score [expr {max($spread_slow, $spread_fast) + 0.25 * max($offset_slow, $offset_fast) + 0.05 * $cost}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $picks $delay $shift_slow $shift_fast $spread_slow $spread_fast]
+    }
+  }
+}
+lassign $best picks delay shift_slow shift_fast spread_slow spread_fast
+puts [format "ECO: balance aim: free-running side %+.1f ps slow, %+.1f ps fast, spread %.1f and %.1f ps" \
+  $shift_slow $shift_fast $spread_slow $spread_fast]
+
+# Make the chosen changes
+foreach cell $trunk choice $picks {
+  lassign $choice name - - master
+  if {$name eq "keep"} continue
+  puts "ECO: balance: [$cell getName] [[$cell getMaster] getName] to $master"
+  replace_cell [get_cells [$cell getName]] $master
+}
+lassign $delay count - - delay_master
+if {$count ne "none"} {
+  for {set index 0} {$index < $count} {incr index} {
+    eco_insert_delay $block $delay_master [lindex $trunk 0] clk_core_balance_$index
+  }
+  puts "ECO: balance: $count $delay_master ahead of [[lindex $trunk 0] getName]"
+}
+foreach scene {slow fast} {
+  set after_window [eco_port_windows $scene]
+  lassign [eco_spread $after_window 0] spread offset
+  puts [format "ECO: balance after, %s: free-running %.1f to %.1f ps, gated %.1f to %.1f ps, spread %.1f ps" \
+    $scene {*}$after_window $spread]
+}
+
+# Hold buffers on the scan hops into the free-running branch
+# The shift is timed only in shift mode, which the round's repair does not
+# see. With scan_en held at 1, each scan input of a free-running register
+# whose hold slack lies under the margin gets hold buffers before it, 10 ps
+# a stage at the fast corner as the tree stage takes them.
+set_case_analysis 1 [get_ports scan_en]
+set hop_count 0
+set hop_stages 0
+set hold_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
+foreach inst [$block getInsts] {
+  set scan_pin [$inst findITerm SI]
+  if {$scan_pin eq "NULL" || [$scan_pin getNet] eq "NULL"} continue
+  if {[lindex [eco_clock_path $inst $engine_gate $split_net] 0]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[lsearch [lmap clock $clocks {get_full_name $clock}] clk_core] < 0} continue
+  set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $::env(HOLD_SLACK_MARGIN)} continue
+  set stages [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 10.0))}]
+  set feed [$scan_pin getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $hold_master "balance_shift_hold_${hop_count}_$stage"]
+    set chain_net [odb::dbNet_create $block "balance_shift_hold_net_${hop_count}_$stage"]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $chain_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set feed $chain_net
+  }
+  $scan_pin disconnect
+  $scan_pin connect $feed
+  puts [format "ECO: balance: shift hop into %s at %.1f ps of hold, %d hold buffers" [$inst getName] $slack $stages]
+  incr hop_count
+  incr hop_stages $stages
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "ECO: balance: $hop_count shift hops into the free-running branch delayed with $hop_stages hold buffers"
+
 # Set the memory clock lead on the extraction
 # The lead is set on global routes, but with the gated memories and bank
 # registers the routed register tree came out faster against the memory
