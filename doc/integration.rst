@@ -3,8 +3,8 @@ Cusimanse-SCE integration notes
 
 You place ``sce`` as one hardened block. Its outline is an L, and the
 northeast notch is left for the colour Doppler processor. The figures
-below are taken from the routed design of run 58 (commit bec96de), which
-the clean build of run 59 rebuilt byte for byte. The block is delivered in two speed
+below are taken from the routed design of run 61 (commit a53f9c8), which
+the clean build of run 62 (commit 4c3c0db) rebuilt byte for byte. The block is delivered in two speed
 grades from one layout: 1.475 GHz (``clk_core`` at 678 ps at SS) and
 1.6 GHz (625 ps at SS). Every view serves both grades except the SDC
 views, which are given for each grade. The ports and the register ring are
@@ -85,9 +85,11 @@ in a session of its own with only its corner's libraries loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
 and hides hold misses at the top.
 
-Hold inside the block is +3.8 ps at FF (run 59), on a scan shift hop
-between two bank write data registers. The paths into the memories keep
-+22.2 ps of hold at FF (own timing on sign-off's extraction of run 58).
+Sign-off's worst hold is +5.9 ps at FF (run 62), from ``frame_start`` into
+its input register with the port's minimum input delay of 0. Inside the
+block the worst is +7.1 ps at FF, on a scan shift hop into a bank write
+data register, and the paths into the memories keep +28.0 ps of hold at FF
+(own timing on sign-off's extraction of run 61).
 That figure is an estimate, because the memories have only a typical
 Liberty view, whose cell delays are derated by 10% but whose setup and
 hold checks are not. Flat timing of a top
@@ -104,7 +106,7 @@ present, and that M1 to M7 are obstructed over at least 95% of the L with
 each signal pin clear by the minimum spacing. It then times each Liberty
 model under a wrapper, and compares the setup and hold slack through 34
 port figures (``si_*``, ``frame_start``, ``co_*`` and ``ring_*``) with the
-routed block at the same corner and with the same constraints. The tolerance is 2 ps. The own checks of run 58 ran it on that
+routed block at the same corner and with the same constraints. The tolerance is 2 ps. The own checks of run 62 ran it on that
 build's views, which equal the committed ones, and every port figure
 agreed within the tolerance at SS, TT and FF. Each grade's SDC views are read back into the timer on the routed
 block, and give the same worst slacks and core period as the constraints
@@ -221,10 +223,12 @@ scale with the period. Both run at 10 ns in scan shift, where the tester must dr
 from one timing generator and raise ``clk_ring`` 5 ns after ``clk_core``.
 Port budgets count from the mean clock arrival at the block's registers, so
 balance the top's clock to the insertion delays below, which the Liberty
-models also carry. The figures are measured on the routed design of run 58
+models also carry. The figures are measured on the routed design of run 62
 with its parasitics, late arrivals, and are the same in both modes and both
 grades. The memories' clocks lead the mean of all register clock pins by
-91.2 ps at SS, 62.6 ps at TT and 45.8 ps at FF. The skew column includes the write-gather and read
+93.2 ps at SS, 65.0 ps at TT and 48.4 ps at FF. The ``clk_core`` port
+registers lie within 26.2 ps at SS, 23.4 ps at TT and 28.4 ps at FF of each
+other. The skew column includes the write-gather and read
 select registers, which are clocked about 145 and 60 ps early at SS on
 purpose (specification, section Timing budgets); none of them is a port
 register.
@@ -241,32 +245,32 @@ register.
      - Mean at the memories
    * - ``clk_core``
      - SS
-     - 576.0 ps
-     - 601.9 ps
-     - 178.0 ps
-     - 484.8 ps
+     - 577.9 ps
+     - 602.8 ps
+     - 179.6 ps
+     - 484.7 ps
    * - ``clk_core``
      - TT
-     - 424.2 ps
-     - 452.2 ps
-     - 150.5 ps
-     - 361.6 ps
+     - 426.5 ps
+     - 454.0 ps
+     - 152.6 ps
+     - 361.5 ps
    * - ``clk_core``
      - FF
-     - 341.2 ps
-     - 372.5 ps
-     - 140.3 ps
-     - 295.4 ps
+     - 343.7 ps
+     - 374.2 ps
+     - 142.3 ps
+     - 295.3 ps
    * - ``clk_ring``
      - SS
      - 330.1 ps
-     - 332.9 ps
-     - 9.8 ps
+     - 333.1 ps
+     - 10.3 ps
      - 
    * - ``clk_ring``
      - TT
      - 244.1 ps
-     - 248.5 ps
+     - 248.6 ps
      - 9.8 ps
      - 
    * - ``clk_ring``
@@ -436,18 +440,18 @@ fourteen idle ones at 0.2 mW each, from the same run's figures.
      - 195.8 mW
      - 55.8 mW
      - 86.6 mW
-     - 1.88%
+     - 1.87%
      - 1.73%
    * - 1.6 GHz (625 ps)
      - 212.3 mW
      - 59.9 mW
      - 93.3 mW
-     - 2.03%
+     - 2.02%
      - 1.86%
 
 By part, from the per-instance table of each run's power check:
 
-.. list-table:: Power by part, mW, release 1.3 (run 51) and this build (run 60)
+.. list-table:: Power by part, mW, release 1.3 (run 51) and this build (run 62)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -468,14 +472,14 @@ By part, from the per-instance table of each run's power check:
      - 11.53
    * - Flip-flops
      - 15.91
-     - 15.76
+     - 15.72
      - 17.13
-     - 16.97
+     - 16.92
    * - Clock-tree buffers
      - 11.32
-     - 11.73
+     - 11.75
      - 12.18
-     - 12.62
+     - 12.63
    * - Clock gates
      - 0.71
      - 0.71
@@ -483,22 +487,22 @@ By part, from the per-instance table of each run's power check:
      - 0.77
    * - Combinational cells
      - 16.43
-     - 16.69
+     - 16.77
      - 17.69
-     - 17.97
+     - 18.06
    * - The design's part (power less the memory figures)
      - 55.27
-     - 55.78
+     - 55.83
      - 59.31
-     - 59.85
+     - 59.91
    * - ``power_mw`` (goal 205.0 and 222.3 mW)
      - 195.27
-     - 195.78
+     - 195.83
      - 211.71
-     - 212.25
+     - 212.31
 
-The figures are sign-off's, from run 60 on the clean build of run 59
-(commit 39938ea). The two-bank figure replaces fourteen banks' active
+The figures are sign-off's, from run 62 on a clean build of commit
+4c3c0db. The two-bank figure replaces fourteen banks' active
 figure by 0.2 mW: 195.8 − 14 × (8.0 − 0.2) mW at 1.475 GHz, and 212.3 −
 14 × (8.7 − 0.2) mW at 1.6 GHz, where the idle figure is taken as the
 requirements' 0.2 mW at both grades. Release 1.2 gave 216.5 and 234.6 mW
@@ -510,14 +514,6 @@ so the chip's budget for static drop must cover both.
 Open items
 ----------
 
-These items are not signed off. Each stands in sign-off's pending list
-with its figure and cause.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Item
-     - State
-   * - Port register skew
-     - 33.1 ps at SS, 37.0 ps at TT and 42.6 ps at FF against 30 ps between the earliest and latest ``clk_core`` port registers, in both grades (run 58). Sign-off's own check, which holds each port register within 5% of the period of the mean arrival, passes at both grades. The free-running branch (input registers, ``si_ready``) runs ahead of the registers behind the engine clock gate
+No target of the block is open: sign-off passes in both grades and every
+own check passes (run 62), and sign-off's pending list is empty. The
+port-register skew keeps the least room, 28.4 ps at FF against 30 ps.

@@ -641,6 +641,24 @@ something.
      - 0
      - 0
      - 10,749 (sign-off)
+   * - 61
+     - a53f9c8
+     - ECO round: the free-running branch balanced against the engine-gated one (trunk to SLVT and LVT, four BUFx2 SLVT, 106 shift hold buffers); port-register skew 26.2 / 23.4 / 28.4 ps at SS / TT / FF; sign-off slack and electrical pass (+78.6 / +25.6 ps, hold +5.9 ps); stage band 42.4 ps
+     - +28.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 10,852
+   * - 62
+     - 4c3c0db
+     - make signoff from a fresh clone, DEF and netlist as run 61's: own checks pass; sign-off ERROR (--release and --record together refused), then sign-off --record of each grade on that build: SIGNOFF PASS sce (30 passed), SIGNOFF PASS sce_1600 (29 passed); 195.8 and 212.3 mW
+     - +78.6 / +25.6 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 10,735 (sign-off)
 
 Records:
 
@@ -673,6 +691,7 @@ Records:
 - ``run_046_closure_1_3.rst``: closure of release 1.3 at 625 ps: pins kept, reset buffers, the memory lead and memory-input hold set in the ECO round
 - ``run_051_release_1_3.rst``: release 1.3, make signoff of both grades from a clean checkout, the release runs, power by part before and after, and the tree before and after
 - ``run_054_reset_wait_and_notch.rst``: the wait after a core reset and the notch at half the height, the drivers into the memories and the clock root chains in the ECO round
+- ``run_061_branch_balance.rst``: the free-running clock branch balanced against the engine-gated one in the ECO round, the port-register skew before and after, and sign-off of both grades
 - ``clone_record.rst``: every register split by the cloning stage
 - ``stage_slack.rst``: the per-stage slack table of the last routed design
 
