@@ -154,3 +154,8 @@ The worst setup path is now a bank read into ``compound_high_s3`` at every
 corner, an estimate on the memories' typical view; the worst hold path is
 ``frame_start`` into its input register. ``runs/signoff.csv`` and
 ``runs/stage_slack.rst`` are run 62's.
+
+The test command (``bash .ci/run`` with ``CI=true``, an empty HOME and PATH
+alone) then ran from a fresh clone of commit 77480a0, alone on the
+machine, and passed in 2,947 s (49 minutes, against the aim of 30); the
+flow rebuilt run 61's DEF byte for byte.
