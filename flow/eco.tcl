@@ -204,16 +204,11 @@ proc eco_clock_path {inst engine_gate split_net} {
   }
   return [list 0 $path]
 }
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
 proc eco_check_port_registers {} {
-  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-    {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en)$}]
-  set outputs [lmap port [all_outputs] {get_full_name $port}]
   set cells [dict create]
-  foreach inst [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] {
-    dict set cells [get_full_name $inst] 1
-  }
-  foreach inst [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells] {
-    dict set cells [get_full_name $inst] 1
+  foreach name [port_register_cells] {
+    dict set cells $name 1
   }
   set registers {}
   foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
@@ -254,17 +249,17 @@ proc eco_spread {window shift} {
   set offset [expr {abs(($free_low + $free_high) / 2.0 + $shift - ($gated_low + $gated_high) / 2.0)}]
   return [list [expr {$high - $low}] $offset]
 }
-proc eco_insert_delay {block master head name} {
-  set pin [$head findITerm A]
+# Put a delay buffer before a clock pin, at the pin's cell
+proc eco_insert_delay {block master pin name net_name} {
   set source [$pin getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set delay_net [odb::dbNet_create $block ${name}_net]
+  set delay [odb::dbInst_create $block $master $name]
+  set delay_net [odb::dbNet_create $block $net_name]
   $delay_net setSigType CLOCK
   $pin disconnect
   $pin connect $delay_net
   [$delay findITerm A] connect $source
   [$delay findITerm Y] connect $delay_net
-  $delay setLocation {*}[$head getLocation]
+  $delay setLocation {*}[[$pin getInst] getLocation]
   $delay setPlacementStatus PLACED
   return $delay
 }
@@ -349,7 +344,8 @@ foreach cell $trunk {
 set delay_choices [list [list none 0.0 0.0 ""]]
 foreach vt {R L SL} {
   set master BUFx2_ASAP7_75t_$vt
-  set delay [eco_insert_delay $block $master [lindex $trunk 0] clk_core_balance_trial]
+  set delay [eco_insert_delay $block [[ord::get_db] findMaster $master] [[lindex $trunk 0] findITerm A] \
+    clk_core_balance_trial clk_core_balance_trial_net]
   set shift_slow [expr {[eco_free_mean slow] - $base_mean(slow)}]
   set shift_fast [expr {[eco_free_mean fast] - $base_mean(fast)}]
   eco_remove_delay $delay
@@ -420,7 +416,8 @@ foreach cell $trunk choice $picks {
 lassign $delay count - - delay_master
 if {$count ne "none"} {
   for {set index 0} {$index < $count} {incr index} {
-    eco_insert_delay $block $delay_master [lindex $trunk 0] clk_core_balance_$index
+    eco_insert_delay $block [[ord::get_db] findMaster $delay_master] [[lindex $trunk 0] findITerm A] \
+      clk_core_balance_$index clk_core_balance_${index}_net
   }
   puts "ECO: balance: $count $delay_master ahead of [[lindex $trunk 0] getName]"
 }
@@ -499,15 +496,8 @@ for {set step 0} {$step <= 8} {incr step} {
   set source_net [$memory_clock getNet]
   set driver [lindex [lmap iterm [$source_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   if {$lead > $lead_aim} {
-    set delay [odb::dbInst_create $block $delay_master "clk_core_memory_eco_delay_$step"]
-    set delay_net [odb::dbNet_create $block "clk_core_memory_eco_delayed_$step"]
-    $delay_net setSigType CLOCK
-    $memory_clock disconnect
-    $memory_clock connect $delay_net
-    [$delay findITerm A] connect $source_net
-    [$delay findITerm Y] connect $delay_net
-    $delay setLocation {*}[$memory_gate getLocation]
-    $delay setPlacementStatus PLACED
+    eco_insert_delay $block $delay_master $memory_clock \
+      clk_core_memory_eco_delay_$step clk_core_memory_eco_delayed_$step
   } elseif {$driver ne "" && [string match clk_core_*delay* [[$driver getInst] getName]]
             && [llength [$source_net getITerms]] == 2} {
     set delay [$driver getInst]
@@ -532,18 +522,8 @@ for {set step 0} {$step <= 8} {incr step} {
 # made after the repair below: made before it, the move of one register
 # sent the repair another way, to an SLVT share of 31%.
 proc eco_port_registers {} {
-  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-    {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en|scan_core_in.*|scan_ring_in)$}]
-  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] \
-    {^(scan_core_out.*|scan_ring_out)$}]
-  set cells [dict create]
-  foreach inst [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] {
-    dict set cells [get_full_name $inst] 1
-  }
-  foreach inst [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells] {
-    dict set cells [get_full_name $inst] 1
-  }
-  return [dict keys $cells]
+  return [port_register_cells \
+    {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en|scan_core_in.*|scan_ring_in|scan_core_out.*|scan_ring_out)$}]
 }
 proc eco_clock_offsets {} {
   set pins [dict get [::clock_arrival::sinks clk_core] slow]

@@ -161,17 +161,10 @@ foreach clock {clk_core clk_ring} {
 }
 
 # Measure skew at the port registers
-# Leave out the reset pins, which feed synchronizers, and scan_en, which is
-# held in func and reaches every scan flop in shift.
-set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-                {^(clk_core|clk_ring|rst_core_n|rst_ring_n|scan_en)$}]
-set outputs [lmap port [all_outputs] {get_full_name $port}]
+source [file join [file dirname [info script]] port_registers.tcl]
 set port_cells [dict create]
-foreach inst [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] {
-    dict set port_cells [get_full_name $inst] 1
-}
-foreach inst [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells] {
-    dict set port_cells [get_full_name $inst] 1
+foreach name [port_register_cells] {
+    dict set port_cells $name 1
 }
 foreach clock {clk_core clk_ring} {
     set pins {}
